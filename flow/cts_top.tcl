@@ -6,7 +6,7 @@
 # The SRAMs join the register tree afterwards, and the tiles get their own
 # branch along the channel.
 proc prepare_clock_tree {} {
-  global sram tile_master held_clock_pins
+  global sram tile_master held_clock_pins clock_gate_cell clock_gate_drive_cell
   set block [ord::get_db_block]
 
   # Release the placement fences. Every cell is placed, and the legalizer
@@ -49,6 +49,18 @@ proc prepare_clock_tree {} {
     }
   }
   puts "cts: [llength $held_clock_pins] macro clock pins held off the tree"
+
+  # Drive each clock gate's subtree from the strongest gate, toward the
+  # 150 ps limit on the registers' clock slew
+  set strong [[ord::get_db] findMaster $clock_gate_drive_cell]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [lindex $clock_gate_cell 0]} {
+      $inst swapMaster $strong
+      incr swapped
+    }
+  }
+  puts "cts: $swapped clock gates resized to $clock_gate_drive_cell"
 }
 
 # Place a clock buffer and connect it, input net first
@@ -86,7 +98,7 @@ proc finish_clock_tree {} {
       continue
     }
     set net [[$inst findITerm X] getNet]
-    if {![regexp {leaf_clk(_regs)?$} [$net getName]]} {
+    if {![regexp {_clk(_regs)?$} [$net getName]]} {
       continue
     }
     foreach iterm [$net getITerms] {

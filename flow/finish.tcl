@@ -2,7 +2,10 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-read_checkpoint $results/5_route.odb
+if {![info exists final_input]} {
+  set final_input 5_route
+}
+read_checkpoint $results/$final_input.odb
 
 # Write the layout, netlists and DEF
 write_db $results/final.odb

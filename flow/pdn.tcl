@@ -50,6 +50,106 @@ if {$design eq "rsu_tile"} {
   add_pdn_connect -grid srams -layers {met4 met5}
   pdngen
 
+  set met4 [$tech findLayer met4]
+  set met5 [$tech findLayer met5]
+
+  # Fill each gap between tiles with met4 straps of both nets. The tiles
+  # block met4, so their current climbs from the channel through these
+  # gaps alone, where the grid's pitch leaves one strap of each net.
+  set width [expr {round($strap_width * $dbu)}]
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set strap_wire($net_name) [lindex [$net getSWires] 0]
+    set bars($net_name) {}
+    foreach wire [$net getSWires] {
+      foreach sbox [$wire getWires] {
+        if {![$sbox isVia]} {
+          if {[$sbox getTechLayer] eq $met5} {
+            lappend bars($net_name) $sbox
+          }
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {[info exists strap_via($net_name)] || $via eq "NULL" ||
+            [$via getBottomLayer] ne $met4 || [$via getTopLayer] ne $met5 || [$sbox getDX] != $width} {
+          continue
+        }
+        lassign [$sbox getViaXY] via_x via_y
+        set strap_via($net_name) [list $via [expr {$via_x - ([$sbox xMin] + [$sbox xMax]) / 2}] \
+          [expr {$via_y - ([$sbox yMin] + [$sbox yMax]) / 2}]]
+      }
+    }
+    if {![info exists strap_via($net_name)]} {
+      error "no met4 to met5 via of the grid found on $net_name"
+    }
+  }
+  set tile_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+      lappend tile_boxes [$inst getBBox]
+    }
+  }
+  set tile_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $tile_boxes]
+  set added 0
+  foreach left [lrange $tile_boxes 0 end-1] right [lrange $tile_boxes 1 end] {
+    set gap_x0 [expr {[$left xMax] + $halo}]
+    set gap_x1 [expr {[$right xMin] - $halo}]
+
+    # Keep clear of the grid's own straps in the gap, and span as they do
+    set taken {}
+    set y0 ""
+    foreach net_name {VDD VSS} {
+      foreach wire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$wire getWires] {
+          if {[$sbox isVia] || [$sbox getTechLayer] ne $met4 ||
+              [$sbox xMax] <= $gap_x0 || [$sbox xMin] >= $gap_x1 || [$sbox yMax] <= [$left yMin]} {
+            continue
+          }
+          lappend taken [list [$sbox xMin] [$sbox xMax]]
+          if {$y0 eq "" || [$sbox yMin] < $y0} {
+            set y0 [$sbox yMin]
+          }
+          if {![info exists y1] || [$sbox yMax] > $y1} {
+            set y1 [$sbox yMax]
+          }
+        }
+      }
+    }
+    if {$y0 eq ""} {
+      error "no grid strap found in the gap at x [expr {$gap_x0 / double($dbu)}]"
+    }
+
+    # Put as many straps as fit into each free stretch, alternating nets
+    set space [expr {round(0.8 * $dbu)}]
+    set edges [list $gap_x0]
+    foreach span [lsort -integer -index 0 $taken] {
+      lappend edges {*}$span
+    }
+    lappend edges $gap_x1
+    set net_index 0
+    foreach {from to} $edges {
+      set count [expr {($to - $from - $space) / ($width + $space)}]
+      set x [expr {($from + ($to - $from - $count * ($width + $space) + $space) / 2) / 10 * 10}]
+      for {set i 0} {$i < $count} {incr i} {
+        set net_name [lindex {VDD VSS} $net_index]
+        set net_index [expr {1 - $net_index}]
+        odb::dbSBox_create $strap_wire($net_name) $met4 $x $y0 [expr {$x + $width}] $y1 STRIPE
+        lassign $strap_via($net_name) via dx dy
+        foreach bar $bars($net_name) {
+          if {[$bar xMin] <= $x && [$bar xMax] >= $x + $width && [$bar yMin] >= $y0 && [$bar yMax] <= $y1} {
+            odb::dbSBox_create $strap_wire($net_name) $via [expr {$x + $width / 2 + $dx}] \
+              [expr {([$bar yMin] + [$bar yMax]) / 2 + $dy}] STRIPE
+          }
+        }
+        incr added
+        incr x [expr {$width + $space}]
+      }
+    }
+    unset y1
+  }
+  puts "pdn: $added supply straps added in the gaps between tiles"
+
   set met5 [$tech findLayer met5]
   set die [$block getDieArea]
   set feed [expr {round($feed_width * $dbu)}]

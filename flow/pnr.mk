@@ -29,6 +29,7 @@ build/rsu_tile/1_floorplan.inputs: flow/floorplan_tile.tcl
 build/rsu_top/1_floorplan.inputs: flow/floorplan_top.tcl
 build/rsu_top/3_place.inputs: flow/place_top.tcl
 build/rsu_top/4_cts.inputs: flow/cts_top.tcl flow/hold.tcl
+build/rsu_top/5_route.inputs: flow/route_top.tcl
 
 # Floorplan, power grid and placement
 build/%/1_floorplan.odb: build/%/1_floorplan.inputs
@@ -53,10 +54,13 @@ build/rsu_top/4_cts.odb: build/rsu_top/4_cts.inputs
 	$(call run_stage,rsu_top,cts,4_cts,STAGE_ROLES=slow)
 	$(call run_stage,rsu_top,hold,4_cts_hold,STAGE_INPUT=4_cts STAGE_OUTPUT=4_cts)
 
-# Hold repair on the top's routed database, kept out of the chain to the
-# final database until it can repair on extracted parasitics
-build/rsu_top/5_route_hold.odb: build/rsu_top/5_route.odb flow/route_hold.tcl
-	$(call run_stage,rsu_top,route_hold,5_route_hold,STAGE_INPUT=5_route STAGE_OUTPUT=5_route_hold)
+# The top repairs slew, setup and hold once more on the routed and
+# extracted database
+build/rsu_top/6_repair.inputs: SETTINGS = $(OPENROAD_VERSION)
+build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl $(call stage_scripts,rsu_top)
+build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs
+	$(call run_stage,rsu_top,repair,6_repair)
+build/rsu_top/final.inputs: build/rsu_top/6_repair.odb
 
 # Keep every checkpoint that a stage wrote, even when a later command of the
 # same recipe fails

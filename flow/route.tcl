@@ -12,7 +12,13 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $results/5_route_congestion.rpt -verbose
+if {[info exists route_steps]} {
+  source $route_steps
+}
+if {![info exists global_route_options]} {
+  set global_route_options {}
+}
+global_route -congestion_report_file $results/5_route_congestion.rpt -verbose {*}$global_route_options
 puts "route: global routing after [expr {[clock seconds] - $start}] s"
 
 # Repair timing on routed estimates, rerouting what moved

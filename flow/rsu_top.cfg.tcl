@@ -97,7 +97,10 @@ set strap_width 1.6
 set strap_pitch 13.6
 set top_strap_width 4.8
 set top_strap_pitch 27.2
-set feed_pitch 243.75
+
+# The feed pitch is a multiple of 20 nm, so that every feed edge lies on
+# the 5 nm manufacturing grid; 3,900 um / 16 left them off it.
+set feed_pitch 243.76
 set feed_width 10
 
 # Placement
@@ -111,9 +114,13 @@ set register_block_density 0.5
 # Clock tree
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_options {-delay_buffer_derate 0}
+# Registers sit sparsely along the strip, and the H-tree's leaf nets ran up
+# to 1.4 mm at global route. Clusters of at most 80 um keep them short.
+set cts_options {-delay_buffer_derate 0 -sink_clustering_enable -sink_clustering_size 10
+  -sink_clustering_max_diameter 80}
 set clock_tree_steps flow/cts_top.tcl
 set clock_input_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_gate_drive_cell sky130_fd_sc_hd__sdlclkp_4
 set tile_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_delay_step 0.2
@@ -122,24 +129,30 @@ set gate_balance_buffer sky130_fd_sc_hd__clkbuf_1
 set gate_balance_threshold 0.08
 set gate_balance_passes 0
 set setup_margin 0.1
-# Routing costs the top up to 0.2 ns of hold at ff_n40C_1v95 against the
-# placement estimate, so the clock-tree stage repairs to 0.3 ns
-set hold_margin 0.3
+# Hold is repaired again on the extracted routed database, so the tree
+# stage keeps a small margin. A margin of 0.3 ns put two delay cells
+# (2.5 ns at ss_100C_1v60) on backbone inputs and missed their setup.
+set hold_margin 0.1
 
 # Global routing
 # With 0.2 on every layer, met1 carries about half of the routed top's
 # wire. Cutting met1 and met2 to 45% and 60% of their capacity left 5,107
 # gcells of global-route overflow, so the top keeps 0.2.
 set route_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2 met5 0.2}
+set route_steps flow/route_top.tcl
+set global_route_options {-resistance_aware}
 set antenna_diode {sky130_fd_sc_hd__diode_2}
 set antenna_rounds 5
 
 # Routing
-# Hold is repaired after routing with the fast corner alone, because with
-# both corners loaded the register clock's latency mixes them and the
-# repair chases hold misses that one corner at a time does not show
+# Hold is repaired on the extracted routed database instead, where the
+# estimate's error is gone
 set route_hold_repair 0
 set min_routing_layer met1
 set max_routing_layer met5
 set min_clock_layer met3
 set supply_pin_layer met5
+
+# Repair on the routed database
+set routed_hold_margin 0.05
+set final_input 6_repair

@@ -51,37 +51,37 @@ reason = "scan chains are stitched into the placed design, and scan_en reaches o
 [power]
 sources.VDD = [
   ["met5", 60.94, 5.00],
-  ["met5", 304.69, 5.00],
-  ["met5", 548.44, 5.00],
-  ["met5", 792.19, 5.00],
-  ["met5", 1035.94, 5.00],
-  ["met5", 1279.69, 5.00],
-  ["met5", 1523.44, 5.00],
-  ["met5", 1767.19, 5.00],
-  ["met5", 2010.94, 5.00],
-  ["met5", 2254.69, 5.00],
-  ["met5", 2498.44, 5.00],
-  ["met5", 2742.19, 5.00],
-  ["met5", 2985.94, 5.00],
-  ["met5", 3229.69, 5.00],
-  ["met5", 3473.44, 5.00],
-  ["met5", 3717.19, 5.00],
+  ["met5", 304.70, 5.00],
+  ["met5", 548.46, 5.00],
+  ["met5", 792.22, 5.00],
+  ["met5", 1035.98, 5.00],
+  ["met5", 1279.74, 5.00],
+  ["met5", 1523.50, 5.00],
+  ["met5", 1767.26, 5.00],
+  ["met5", 2011.02, 5.00],
+  ["met5", 2254.78, 5.00],
+  ["met5", 2498.54, 5.00],
+  ["met5", 2742.30, 5.00],
+  ["met5", 2986.06, 5.00],
+  ["met5", 3229.82, 5.00],
+  ["met5", 3473.58, 5.00],
+  ["met5", 3717.34, 5.00],
 ]
 sources.VSS = [
-  ["met5", 182.81, 5.00],
-  ["met5", 426.56, 5.00],
-  ["met5", 670.31, 5.00],
-  ["met5", 914.06, 5.00],
-  ["met5", 1157.81, 5.00],
-  ["met5", 1401.56, 5.00],
-  ["met5", 1645.31, 5.00],
-  ["met5", 1889.06, 5.00],
-  ["met5", 2132.81, 5.00],
-  ["met5", 2376.56, 5.00],
-  ["met5", 2620.31, 5.00],
-  ["met5", 2864.06, 5.00],
-  ["met5", 3107.81, 5.00],
-  ["met5", 3351.56, 5.00],
-  ["met5", 3595.31, 5.00],
-  ["met5", 3839.06, 5.00],
+  ["met5", 182.82, 5.00],
+  ["met5", 426.58, 5.00],
+  ["met5", 670.34, 5.00],
+  ["met5", 914.10, 5.00],
+  ["met5", 1157.86, 5.00],
+  ["met5", 1401.62, 5.00],
+  ["met5", 1645.38, 5.00],
+  ["met5", 1889.14, 5.00],
+  ["met5", 2132.90, 5.00],
+  ["met5", 2376.66, 5.00],
+  ["met5", 2620.42, 5.00],
+  ["met5", 2864.18, 5.00],
+  ["met5", 3107.94, 5.00],
+  ["met5", 3351.70, 5.00],
+  ["met5", 3595.46, 5.00],
+  ["met5", 3839.22, 5.00],
 ]

@@ -1,0 +1,124 @@
+# Repair on the routed database
+
+set stage_roles {slow fast}
+source flow/common.tcl
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_checkpoint $results/5_route.odb
+set start [clock seconds]
+set block [ord::get_db_block]
+
+# Extract each corner with its own rules and time on the result
+proc extract_corners {name} {
+  global rcx_rules results stage_corners
+  foreach corner $stage_corners {
+    define_process_corner -ext_model_index 0 $rcx_rules($corner)
+    extract_parasitics -ext_model_file $rcx_rules($corner)
+    write_spef $results/${name}_$corner.spef
+  }
+  foreach corner $stage_corners {
+    read_spef -corner $corner $results/${name}_$corner.spef
+  }
+}
+
+proc report_repair {when} {
+  global start
+  sta::worst_slack -max
+  puts [format "repair: %s after %d s, setup %.3f ns, hold %.3f ns, %d slew, %d capacitance misses" \
+    $when [expr {[clock seconds] - $start}] [sta::worst_slack -max] [sta::worst_slack -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+extract_corners 6_repair_before
+report_repair "before repair"
+
+# Note each instance's place and each net's pins, to find what the repair
+# touches
+foreach inst [$block getInsts] {
+  set place([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  set pins([$net getName]) [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+# Repair slew, capacitance, setup and hold on the extracted parasitics,
+# with the global router following the edits. Nets that the repair
+# changes are timed on routing estimates until they are routed again.
+remove_fillers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $routed_hold_margin
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {[info exists place([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# Drop the wires of every net whose pins changed or moved, and route them
+# again. The other nets keep their routing.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists place($name)] || $place($name) ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend moved $inst
+  }
+}
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set now [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+  if {![info exists pins([$net getName])] || $pins([$net getName]) ne $now} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "repair: [llength $moved] cells placed or moved, [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $results/6_repair_drc.rpt -verbose 1
+for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_diode
+  detailed_route -output_drc $results/6_repair_drc.rpt -verbose 1
+}
+
+# Fill, check and time the result
+filler_placement $fill_cells
+global_connect
+check_placement
+check_antennas
+extract_corners 6_repair
+report_repair "after repair"
+write_db $results/6_repair.odb

@@ -1,0 +1,20 @@
+# Top routing steps
+
+# Close the gaps between tiles to the global router. No net needs them,
+# and with them open it ran nets from the channel up a gap, along the
+# north strip on met1 and down another gap, several times their length.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    lappend tile_boxes [$inst getBBox]
+  }
+}
+set tile_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $tile_boxes]
+foreach left [lrange $tile_boxes 0 end-1] right [lrange $tile_boxes 1 end] {
+  set gap [lmap value [list [$left xMax] [$left yMin] [$right xMin] [$left yMax]] {expr {$value / double($dbu)}}]
+  foreach layer {met1 met2 met3 met4} {
+    set_global_routing_region_adjustment $gap -layer $layer -adjustment 1.0
+  }
+}
