@@ -24,6 +24,9 @@ puts "route: global routing after [expr {[clock seconds] - $start}] s"
 # Repair timing on routed estimates, rerouting what moved
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {[info exists route_slew_repair] && $route_slew_repair} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 if {![info exists route_hold_repair] || $route_hold_repair} {
   repair_timing -hold -hold_margin $hold_margin

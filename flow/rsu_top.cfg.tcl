@@ -140,7 +140,12 @@ set hold_margin 0.1
 # gcells of global-route overflow, so the top keeps 0.2.
 set route_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2 met5 0.2}
 set route_steps flow/route_top.tcl
-set global_route_options {-resistance_aware}
+
+# Repair slew on the global routes before the antennas, too. When
+# repair_timing then finds nothing to repair, the estimator still tracks
+# edits, and after the antenna repair the next repair_design stopped with
+# EST-0104 (inconsistent parasitics state).
+set route_slew_repair 1
 set antenna_diode {sky130_fd_sc_hd__diode_2}
 set antenna_rounds 5
 
