@@ -435,8 +435,10 @@ clock pins and the tiles' registers are clocked together.
        small load
    * - Register tree
      - the top's registers and its 46 clock gates
-     - the tree builder's H-tree, built with the SRAM and tile clock pins
-       held off the net and ``reg_clk`` left out
+     - the tree builder's H-tree over clusters of at most 10 sinks within
+       80 um, built with the SRAM and tile clock pins held off the net and
+       ``reg_clk`` left out; the clock gates are resized to ``sdlclkp_4``
+       first
    * - SRAM pins
      - ``clk0`` and ``clk1`` of the five SRAMs
      - each on the nearest leaf net of the ungated register tree
@@ -458,7 +460,16 @@ gate it then delayed by about 4 ns (*Runs*, run record of the top's clock
 tree). ``reg_clk`` is left out while the tree is built and read again with
 the constraints afterwards. Setup is repaired with the slow corner alone and
 hold with the fast corner alone, because with both corners loaded the
-generated clock's latency mixes them.
+generated clock's latency mixes them. Hold is repaired there to 0.1 ns only.
+After routing, a repair stage extracts both corners, repairs slew, setup and
+hold (to 0.05 ns) on the extracted parasitics and routes the changed nets
+again, so that the estimate's error at the tree does not have to be covered
+by margin.
+
+The registers are spread thinly along the strip. Without clusters, the
+H-tree's leaf nets ran up to 1.4 mm at global route and 483 of 2,169 clock
+pins saw more than 0.15 ns of slew at ss_100C_1v60; with them, 61 did
+(*Runs*, run record of the top's routing estimate).
 
 Floorplan
 =========
@@ -497,7 +508,10 @@ The ``dc_*`` nets run straight down from the north edge to the north face of
 each tile. The gaps between the SRAMs and between the tiles hold no rows, so
 they carry routing alone. Every net that crosses the SRAM row passes through
 a gap, the elastic buffer's west strip or the merge column, because the SRAMs
-block met1 to met4 and leave only met5, which runs east to west.
+block met1 to met4 and leave only met5, which runs east to west. The gaps
+between tiles are closed to the global router on met1 to met4. Left open,
+they let nets that found the channel full climb to the north strip, run
+along it on met1 and come down another gap at several times their length.
 
 The register block is fenced in two halves on either side of the SRAM gap
 nearest the die's middle (between packet buffers 1 and 2). The placement
@@ -596,6 +610,13 @@ units fed the same way, no current crosses those joins. Feeding a unit at the
 joins instead, as if the neighbours' rails were ideal supplies, hides the
 drop of the segment, because each neighbour draws the same current and is
 itself fed only through its neighbours (S2).
+
+The 16 VDD and 16 VSS entries are 10 um wide and 243.76 um apart, a pitch
+that keeps every edge on the 5 nm manufacturing grid. Because the SRAMs and
+the tiles block met4, the tiles' current climbs from the south band through
+the met4 straps in the SRAM gaps and in the gaps between tiles alone. The
+gaps between tiles carry no signal routing, so they hold extra met4 straps
+of both nets between the grid's own (11 in the three gaps).
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. A tile may drop 1% (18 mV at 1.80 V) and the top 2% (36 mV).

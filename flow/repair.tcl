@@ -1,12 +1,17 @@
 # Repair on the routed database
 
-set stage_roles {slow fast}
+# Repair slew and setup with the slow corner alone, and hold with the fast
+# corner alone in a session of its own. With both loaded, the register
+# clock's latency mixes them: hold on the routed top read -4.153 ns where
+# sign-off, one corner at a time, read -1.053 ns.
+set stage_roles $::env(STAGE_ROLES)
 source flow/common.tcl
 set ::scan_enable_free 1
 set ::clock_tree_built 1
-read_checkpoint $results/5_route.odb
+read_checkpoint $results/$::env(STAGE_INPUT).odb
 set start [clock seconds]
 set block [ord::get_db_block]
+set stage_output $::env(STAGE_OUTPUT)
 
 # Extract each corner with its own rules and time on the result
 proc extract_corners {name} {
@@ -29,7 +34,7 @@ proc report_repair {when} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-extract_corners 6_repair_before
+extract_corners ${stage_output}_before
 report_repair "before repair"
 
 # Note each instance's place and each net's pins, to find what the repair
@@ -52,9 +57,12 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $routed_hold_margin
+if {$stage_roles eq "slow"} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin 0
+} else {
+  repair_timing -hold -hold_margin $routed_hold_margin
+}
 
 # Legalize only the new and resized cells
 set locked {}
@@ -108,10 +116,10 @@ foreach net [dict values $touched] {
 }
 puts "repair: [llength $moved] cells placed or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $results/6_repair_drc.rpt -verbose 1
+detailed_route -output_drc $results/${stage_output}_drc.rpt -verbose 1
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
   repair_antennas $antenna_diode
-  detailed_route -output_drc $results/6_repair_drc.rpt -verbose 1
+  detailed_route -output_drc $results/${stage_output}_drc.rpt -verbose 1
 }
 
 # Fill, check and time the result
@@ -119,6 +127,6 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_antennas
-extract_corners 6_repair
+extract_corners $stage_output
 report_repair "after repair"
-write_db $results/6_repair.odb
+write_db $results/$stage_output.odb
