@@ -22,7 +22,11 @@ proc extract_corners {name} {
     write_spef $results/${name}_$corner.spef
   }
   foreach corner $stage_corners {
-    read_spef -corner $corner $results/${name}_$corner.spef
+    if {[llength $stage_corners] > 1} {
+      read_spef -corner $corner $results/${name}_$corner.spef
+    } else {
+      read_spef $results/${name}_$corner.spef
+    }
   }
 }
 
