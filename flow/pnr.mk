@@ -59,7 +59,9 @@ build/rsu_top/4_cts.odb: build/rsu_top/4_cts.inputs
 build/rsu_top/6_repair.inputs: SETTINGS = $(OPENROAD_VERSION)
 build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl $(call stage_scripts,rsu_top)
 build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs
+	$(call run_stage,rsu_top,repair,6_repair_setup_extract,STAGE_ROLES=slow STAGE_INPUT=5_route EXTRACT_ONLY=1)
 	$(call run_stage,rsu_top,repair,6_repair_setup,STAGE_ROLES=slow STAGE_INPUT=5_route STAGE_OUTPUT=6_repair_setup)
+	$(call run_stage,rsu_top,repair,6_repair_extract,STAGE_ROLES=fast STAGE_INPUT=6_repair_setup EXTRACT_ONLY=1)
 	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=6_repair_setup STAGE_OUTPUT=6_repair)
 build/rsu_top/final.inputs: build/rsu_top/6_repair.odb
 

@@ -11,23 +11,17 @@ set ::clock_tree_built 1
 read_checkpoint $results/$::env(STAGE_INPUT).odb
 set start [clock seconds]
 set block [ord::get_db_block]
-set stage_output $::env(STAGE_OUTPUT)
+set corner [lindex $stage_corners 0]
 
-# Extract each corner with its own rules and time on the result
-proc extract_corners {name} {
-  global rcx_rules results stage_corners
-  foreach corner $stage_corners {
-    define_process_corner -ext_model_index 0 $rcx_rules($corner)
-    extract_parasitics -ext_model_file $rcx_rules($corner)
-    write_spef $results/${name}_$corner.spef
-  }
-  foreach corner $stage_corners {
-    if {[llength $stage_corners] > 1} {
-      read_spef -corner $corner $results/${name}_$corner.spef
-    } else {
-      read_spef $results/${name}_$corner.spef
-    }
-  }
+# Extract the corner with its own rules. Extraction reorders the
+# database's wires into paths that the detailed router then refuses
+# (DRT-1010, non-orthogonal wire), so it runs in a session of its own
+# before the repair and after the repaired database is written.
+proc extract_corner {odb} {
+  global rcx_rules results corner
+  define_process_corner -ext_model_index 0 $rcx_rules($corner)
+  extract_parasitics -ext_model_file $rcx_rules($corner)
+  write_spef $results/${odb}_$corner.spef
 }
 
 proc report_repair {when} {
@@ -38,13 +32,18 @@ proc report_repair {when} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-extract_corners ${stage_output}_before
+if {[info exists ::env(EXTRACT_ONLY)]} {
+  extract_corner $::env(STAGE_INPUT)
+  exit
+}
+set stage_output $::env(STAGE_OUTPUT)
+read_spef $results/$::env(STAGE_INPUT)_$corner.spef
 report_repair "before repair"
 
 # Note each instance's place and each net's pins, to find what the repair
 # touches
 foreach inst [$block getInsts] {
-  set place([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
+  set place([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 foreach net [$block getNets] {
   set pins([$net getName]) [lsort [lmap iterm [$net getITerms] {
@@ -59,6 +58,9 @@ remove_fillers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {[info exists route_steps]} {
+  source $route_steps
+}
 global_route -start_incremental
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 if {$stage_roles eq "slow"} {
@@ -71,7 +73,9 @@ if {$stage_roles eq "slow"} {
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
-  if {[info exists place([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[info exists place($name)] && [lindex $place($name) 3] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -88,7 +92,8 @@ global_connect
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists place($name)] || $place($name) ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+  if {![info exists place($name)] ||
+      $place($name) ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
     lappend moved $inst
   }
 }
@@ -131,6 +136,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_antennas
-extract_corners $stage_output
-report_repair "after repair"
 write_db $results/$stage_output.odb
+extract_corner $stage_output
+read_spef $results/${stage_output}_$corner.spef
+report_repair "after repair"
