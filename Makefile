@@ -58,7 +58,7 @@ synth-tile: build/rsu_tile/synth.v build/rsu_tile/synth_timing.done
 synth-top: build/rsu_top/synth.v build/rsu_top/synth_timing.done
 
 # Layout stages, one file per stage and level, in flow/pnr.mk
-LAYOUT_GOALS := floorplan place cts route finish views
+LAYOUT_GOALS := floorplan place cts route repair finish views
 .PHONY: $(LAYOUT_GOALS)
 ifneq ($(wildcard flow/pnr.mk),)
 include flow/pnr.mk

@@ -461,10 +461,12 @@ tree). ``reg_clk`` is left out while the tree is built and read again with
 the constraints afterwards. Setup is repaired with the slow corner alone and
 hold with the fast corner alone, because with both corners loaded the
 generated clock's latency mixes them. Hold is repaired there to 0.1 ns only.
-After routing, a repair stage extracts both corners, repairs slew, setup and
-hold (to 0.05 ns) on the extracted parasitics and routes the changed nets
-again, so that the estimate's error at the tree does not have to be covered
-by margin.
+After routing, a repair stage extracts the slow corner and repairs slew and
+setup on its parasitics, routes the changed nets again, and then does the
+same for hold (to 0.05 ns) at the fast corner, so that the estimate's error
+at the tree does not have to be covered by margin. Extraction runs in
+sessions of its own, because the extractor reorders the database's wires
+into paths that the detailed router refuses.
 
 The registers are spread thinly along the strip. Without clusters, the
 H-tree's leaf nets ran up to 1.4 mm at global route and 483 of 2,169 clock

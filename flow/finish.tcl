@@ -2,10 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-if {![info exists final_input]} {
-  set final_input 5_route
-}
-read_checkpoint $results/$final_input.odb
+read_checkpoint $results/$::env(STAGE_INPUT).odb
 
 # Write the layout, netlists and DEF
 write_db $results/final.odb

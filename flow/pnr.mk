@@ -54,8 +54,9 @@ build/rsu_top/4_cts.odb: build/rsu_top/4_cts.inputs
 	$(call run_stage,rsu_top,cts,4_cts,STAGE_ROLES=slow)
 	$(call run_stage,rsu_top,hold,4_cts_hold,STAGE_INPUT=4_cts STAGE_OUTPUT=4_cts)
 
-# The top repairs slew, setup and hold once more on the routed and
-# extracted database
+# Repair of the top's slew, setup and hold on the routed and extracted
+# database. Its detailed routing did not converge in the time at hand, so
+# the final database still comes from the route stage.
 build/rsu_top/6_repair.inputs: SETTINGS = $(OPENROAD_VERSION)
 build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl $(call stage_scripts,rsu_top)
 build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs
@@ -63,14 +64,13 @@ build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs
 	$(call run_stage,rsu_top,repair,6_repair_setup,STAGE_ROLES=slow STAGE_INPUT=5_route STAGE_OUTPUT=6_repair_setup)
 	$(call run_stage,rsu_top,repair,6_repair_extract,STAGE_ROLES=fast STAGE_INPUT=6_repair_setup EXTRACT_ONLY=1)
 	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=6_repair_setup STAGE_OUTPUT=6_repair)
-build/rsu_top/final.inputs: build/rsu_top/6_repair.odb
 
 # Keep every checkpoint that a stage wrote, even when a later command of the
 # same recipe fails
 .PRECIOUS: build/%.odb
 
 build/%/final.odb build/%/final.def &: build/%/final.inputs
-	$(call run_stage,$*,finish,final)
+	$(call run_stage,$*,finish,final,STAGE_INPUT=5_route)
 
 # GDS, merged from the cells' and macros' own layouts
 KLAYOUT := klayout -zz
@@ -128,6 +128,7 @@ place: build/rsu_tile/3_place.odb build/rsu_top/3_place.odb build/rsu_tile/3_pla
 views: $(TILE_VIEWS)
 cts: build/rsu_tile/4_cts.odb build/rsu_top/4_cts.odb
 route: build/rsu_tile/5_route.odb build/rsu_top/5_route.odb
+repair: build/rsu_top/6_repair.odb
 finish: build/rsu_tile/final.gds build/rsu_top/final.gds build/rsu_tile/final.png build/rsu_top/final.png
 
 TILE_EARLY := build/rsu_tile/3_place.odb

@@ -161,3 +161,23 @@ beside this file give the cause and the fix.
      - \-
      - \-
      - r09_top_signoff
+   * - grt-trials
+     - top
+     - global route of the clock-tree database, hold margin, clock clusters, tile gaps closed
+     - +0.459
+     - 0
+     - +0.295 (ss)
+     - 0
+     - \-
+     - \-
+     - r10_top_route_estimate
+   * - grt-straps
+     - top
+     - global route with 3.2 um met4 straps (failed)
+     - \-
+     - \-
+     - \-
+     - 1,014
+     - \-
+     - \-
+     - r10_top_route_estimate
