@@ -113,7 +113,7 @@ signoff: finish
 	status=0; \
 	$(SIGNOFF) signoff/rsu_tile.toml || status=1; \
 	$(SIGNOFF) signoff/rsu_top.toml || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 .PHONY: clean
