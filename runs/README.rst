@@ -181,3 +181,23 @@ beside this file give the cause and the fix.
      - \-
      - \-
      - r10_top_route_estimate
+   * - route-top-4
+     - top
+     - GDS and sign-off from a clean checkout (SIGNOFF FAIL)
+     - +0.152
+     - 0
+     - -0.071
+     - 0
+     - 0
+     - 183,590 (cells only, global route)
+     - r11_top_signoff
+   * - repair-top-1
+     - top
+     - repair on the routed top, detailed routing stopped after 55 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - 432 (router)
+     - \-
+     - r11_top_signoff

@@ -19,43 +19,43 @@ packet and elastic buffers, ring merge, checker, AXI4-Lite register block).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`.
-The tile's come from its whole sign-off run (SIGNOFF PASS; run record r06,
-layout built from the flow of commit 0a3b604 and rebuilt identically at
-commit f6780ca, figures in `runs/signoff.csv`). The top's come from its
-first whole sign-off run (SIGNOFF FAIL; run record r09, layout built from
-commit f6780ca) and the own checks on that run's netlists and parasitics.
-SRAM timing and power rest on the kit's typical-only view, so every figure
-that involves an SRAM is an estimate.
+Figures come from one `make signoff` run from a clean checkout (run record
+r11): both levels built and signed off from the files of commit d1cc862,
+and the own checks (`make -k checks`) run at commit 1cdd22d, which changed
+only how `make signoff` calls them. The tile rebuilt byte for byte the
+layout of its earlier sign-off (r06). SRAM timing and power rest on the
+kit's typical-only view, so every figure that involves an SRAM is an
+estimate.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top -0.900 ns (35 endpoints) | r06, r09 |
-| Hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top -1.053 ns (366 endpoints) | r06, r09 |
-| Flat timing across both levels, extracted | slack >= 0 | setup -0.586 ns, hold -2.918 ns, both inside the top; across the tile boundary +1.417 ns setup, +0.613 ns hold | r09 |
-| Registers on ports near the mean clock arrival | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.961 ns at ss | r06, r09 |
-| Clock-pin slew at tt | at most 150 ps | tile passes; top 1,428 ps | r06, r09 |
-| Slew at ss | at most 0.75 ns | tile passes; top 195 pins over, worst 5.785 ns | r06, r09 |
-| Scan shift | 50 ns; every chain in order | tile +16.90 ns setup; chains of both levels shift in order on the final netlists | r06, r09 |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top +0.152 ns | r11 |
+| Hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top -0.071 ns (95 endpoints) | r11 |
+| Flat timing across both levels, extracted | slack >= 0 | setup -0.317 ns at ss, hold -0.071 ns at ff, both inside the top; across the tile boundary +1.608 ns setup, +0.011 ns hold | r11 |
+| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.479 ns at ss | r11 |
+| Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers +0.36 to +0.73 ns at ss; all within 0.30 ns at ff | r11 |
+| Clock-pin slew at tt | at most 150 ps | tile passes; top 401 ps on 27 of 2,123 pins | r11 |
+| Slew at ss | at most 0.75 ns | tile passes; top 42 pins over, worst 2.424 ns (tied `tile_id` inputs) | r11 |
+| Scan shift | 50 ns; every chain in order | tile +16.90 ns setup; chains of both levels shift in order on the final netlists | r11 |
 | Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille) | bench workload |
 | Hits lost | 0 | 0 | bench workload |
 | West-to-east pass-through without contention | at most 3 cycles | 3 edges for 2- and 16-word packets | bench link |
-| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 2.31% VDD, 2.17% VSS; sum 2.32% | r06, r09 |
-| Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r06 |
-| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r06, r09 |
-| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 47,031 at both levels (tile 15,245 placed, top 18,660 placed) | r06, r09 |
+| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.99% VDD, 1.97% VSS; sum 2.00% | r11 |
+| Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r11 |
+| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r11 |
+| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,192 placed (tile 15,245, top 16,212); 47,031 logic cells at both levels | r11 |
 | Column FIFO depth | 1 to 3 | 2 | r01 |
-| Scan chains | at most about 1,000 registers | tile 948, top 531 | r09 |
-| DRC, LVS, antennas | clean | tile clean; top LVS and antennas clean, 192 DRC markers (met5 off grid at the supply feeds) | r06, r09 |
-| Power (workload) | reported | tile 16.39 mW; top 133.4 mW with the four tiles | r06, r09 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL | r06, r09 |
+| Scan chains | at most about 1,000 registers | tile 948, top 531 | r11 |
+| DRC, LVS, antennas | clean | clean at both levels | r11 |
+| Power (workload) | reported | tile 16.39 mW; top 130.2 mW with the four tiles | r11 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL | r11 |
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS). The top is routed to GDS and has a
-whole sign-off report, but is not signed off: its misses stand in
-`signoff/pending` with their figures. The RTL is frozen (specification,
-section RTL freeze).
+The tile is signed off (SIGNOFF PASS). The top is routed to GDS from a
+clean checkout and has a whole sign-off report, but is not signed off: its
+misses stand in `signoff/pending` with their figures. The RTL is frozen
+(specification, section RTL freeze).
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
@@ -64,31 +64,31 @@ Closed:
 - bench on RTL at both levels: 7 runs pass, goals met, mutants 30 of 30 and
   20 of 20, coverage 99.3% of lines and 98.8% of branches at the top
   (coverage runs in CI)
+- `make signoff` from a clean checkout builds both levels to GDS and runs
+  the sign-off command and the own checks (r11)
 - the tile routed to GDS and signed off: SIGNOFF PASS with 28 checks
-- the top placed with no global-route overflow (85 um channel, register
-  block fenced at the middle SRAM gap), its clock tree built in steps with
-  the tiles' internal latency taken into account (the tiles' registers
-  arrive 0.13 to 0.52 ns before the top's mean at ss), routed to GDS with
-  no router violation; gate-level simulation, equivalence, RTL match,
-  crossings, LVS, antennas, grid and constraints pass at sign-off
+- the top: no global-route overflow, no router violation, setup met at
+  every corner, port-register skew, static drop, DRC, LVS, antennas,
+  gate-level simulation, equivalence, crossings and constraints pass at
+  sign-off (r11)
 - own checks on the final netlists: scan shift passes at both levels, the
-  summed IR drop passes (2.32% against 3%)
+  summed IR drop passes (2.00% against 3%)
 
 Open (in `signoff/pending`):
-- top slew, clock slew, port-register skew, setup and hold: long nets and
-  clock-balance nets were routed several times their pin distance, mostly
-  on met1 (r09); a rerun with less met1 and met2 capacity for the global
-  router overflowed (5,107 gcells), so per-net layer ranges for the long
-  nets and slew repair after detailed routing are the next steps
-- top static drop 2.31% against its 2% share (the sum with the tile is
-  within 3%)
-- top DRC: 192 met5 off-grid markers where the supply feeds meet the lowest
-  met5 strap
-- flat timing and port-register skew across the levels fail with the top's
-  own misses; the paths across the tile boundary meet timing
-- the late change (ECO) is specified but not built, and `make signoff` has
-  not yet run in one piece from a clean checkout (the figures come from the
-  stage targets and sign-off runs named above)
+- top hold: -0.071 ns at ff on 95 endpoints, from packet buffer 3's
+  read-data registers into the merge FIFO
+- top slew: 42 pins over 0.75 ns at ss, worst on the tiles' tied `tile_id`
+  inputs and on the clock root's buffers
+- top clock-pin slew: 401 ps at tt on 27 register clock pins, worst on the
+  elastic buffer's read-data registers
+- flat timing (setup -0.317 ns at ss inside the top, hold as above) and
+  the port registers across the levels (the tiles' column registers up to
+  0.73 ns after the top's mean at ss)
+- the repair stage on the routed top (`make repair`) is built but not in
+  the final database: its detailed routing did not converge (r11), and the
+  top's settings still name its database as `final_input`, which the
+  finish stage no longer reads
+- the late change (ECO) is specified but not built
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
 verdict SIGNOFF PASS counts as signed off.
