@@ -93,7 +93,11 @@ built for these misses but is not in the final database. On this layout it
 read setup -0.183 ns and 42 slew misses before repair with the flow's
 constraints, inserted 137 buffers and resized 174 cells, and then its
 detailed routing started from 11,933 violations and still had 432 after 55
-minutes, when the run was stopped. Three faults of the stage were found and
+minutes, when the run was stopped. A second attempt, on the top routed by
+hand from the same scripts before the supply straps between tiles were
+added, reached 9 violations in its first detailed routing, then inserted
+172 antenna diodes, and the routing after them stalled at 256 violations.
+Three faults of the stage were found and
 fixed on the way: ``read_spef -corner`` needs a named corner, the extractor
 reorders the database's wires into paths that the router refuses
 (DRT-1010), and resized cells held in place overlapped their neighbours

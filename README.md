@@ -21,8 +21,8 @@ packet and elastic buffers, ring merge, checker, AXI4-Lite register block).
 
 Figures come from one `make signoff` run from a clean checkout (run record
 r11): both levels built and signed off from the files of commit d1cc862,
-and the own checks (`make -k checks`) run at commit 1cdd22d, which changed
-only how `make signoff` calls them. The tile rebuilt byte for byte the
+and the own checks (`make -k checks`) run at commit 1cdd22d, which left
+the flow unchanged. The tile rebuilt byte for byte the
 layout of its earlier sign-off (r06). SRAM timing and power rest on the
 kit's typical-only view, so every figure that involves an SRAM is an
 estimate.
