@@ -129,7 +129,11 @@ views: $(TILE_VIEWS)
 cts: build/rsu_tile/4_cts.odb build/rsu_top/4_cts.odb
 route: build/rsu_tile/5_route.odb build/rsu_top/5_route.odb
 repair: build/rsu_top/6_repair.odb
-finish: build/rsu_tile/final.gds build/rsu_top/final.gds build/rsu_tile/final.png build/rsu_top/final.png
+# Name the final databases here, so that make keeps them: reached only
+# through pattern rules, the top's was deleted as an intermediate file at
+# the end of make signoff
+finish: build/rsu_tile/final.gds build/rsu_top/final.gds build/rsu_tile/final.png build/rsu_top/final.png \
+  build/rsu_tile/final.odb build/rsu_top/final.odb
 
 TILE_EARLY := build/rsu_tile/3_place.odb
 TOP_EARLY := build/rsu_top/3_place.odb
