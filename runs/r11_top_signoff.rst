@@ -103,5 +103,11 @@ reorders the database's wires into paths that the router refuses
 (DRT-1010), and resized cells held in place overlapped their neighbours
 (DPL-0033).
 
+At its end, ``make signoff`` deleted the top's final database as an
+intermediate file (``rm build/rsu_top/final.odb`` in its log), after the
+sign-off command had read it. The ``finish`` target now names both final
+databases, and ``make finish`` wrote the top's again from the same route
+checkpoint at 00:53.
+
 Own checks (``make -k checks``) are listed in ``signoff/pending`` with
 their figures.
