@@ -26,7 +26,11 @@ manufacturing grid)::
    SIGNOFF FAIL rsu_top (not signed off): 25 passed; failed: ir, drc; open: slack, clocks, electrical, record
 
 ``ir`` and ``drc`` failed only because their pending rows had nothing left
-under them, and the rows are removed. Global routing had no overflow,
+under them, and the rows are removed. With the rows gone, ``signoff run
+--only ir,drc`` passed both at 00:54::
+
+   PASS  ir           2 of 2 items passed, 160 s
+   PASS  drc          3 of 3 items passed, 499 s Global routing had no overflow,
 detailed routing ended with no violation (1,460 antenna diodes at global
 route, 5 more in one round after detailed routing), and the top holds
 1,716 mm of wire (r09: 1,808 mm). Eight nets longer than 200 um were routed
