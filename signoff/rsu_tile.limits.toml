@@ -24,3 +24,8 @@ uncertainty_ns = [0.05, 0.375]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.375]
+
+# Outline at RTL freeze: 50% utilization at the floorplan, 2% room
+[[goal]]
+figure = "die_area_um2"
+max = 341000

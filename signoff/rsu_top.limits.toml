@@ -81,3 +81,8 @@ min = 1000
 [[goal]]
 figure = "bench_hits_lost"
 max = 0
+
+# Outline at RTL freeze: tiles at 50% utilization, 3,900 um wide, 2% room
+[[goal]]
+figure = "die_area_um2"
+max = 4200000
