@@ -2,12 +2,12 @@
 
 CHECKS := build/checks
 CHECK_LEVELS := rsu_tile rsu_top
-CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHECK_MODES := func shift
 CHECK_STA := sta -no_init -exit
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 CHECK_KIT := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
-	$(foreach corner,$(CHECK_CORNERS) tt_025C_1v80,build/kit/sky130_fd_sc_hd__$(corner).lib)
+	$(foreach corner,$(CHECK_CORNERS),build/kit/sky130_fd_sc_hd__$(corner).lib)
 
 # Netlists and parasitics of each level
 # Sign-off's final netlist and extracted parasitics are used once they exist.
@@ -109,6 +109,20 @@ flat-timing-fault: $(FLAT_INPUTS) scripts/flat_timing/flat_timing.tcl
 	grep -q 'FAIL, negative setup slack' $(CHECKS)/flat_timing_fault/func_ss_100C_1v60.log
 	@echo "flat-timing-fault: negative slack caught"
 
+# Drop every tenth net of the tile's parasitics and expect the nets left
+# unannotated to stop the session
+.PHONY: flat-annotation-fault
+flat-annotation-fault: $(FLAT_INPUTS) scripts/flat_timing/flat_timing.tcl
+	mkdir -p $(CHECKS)/flat_annotation_fault
+	awk '/^\*D_NET /{count++; skip = count % 10 == 0} skip && /^\*END/{skip = 0; next} !skip' \
+	  $(call flat_spef,rsu_tile,ss_100C_1v60) > $(CHECKS)/flat_annotation_fault/rsu_tile.spef
+	@echo "flat-annotation-fault: $$(grep -c '^\*D_NET' $(CHECKS)/flat_annotation_fault/rsu_tile.spef) of" \
+	  "$$(grep -c '^\*D_NET' $(call flat_spef,rsu_tile,ss_100C_1v60)) tile nets kept"
+	if $(call flat_session,flat_timing,func-ss_100C_1v60,$(CHECKS)/flat_annotation_fault,TILE_SPEF=$(CHECKS)/flat_annotation_fault/rsu_tile.spef); then \
+	  echo "flat-annotation-fault: the partial parasitics passed"; exit 1; fi
+	grep -q 'FAIL, unannotated nets' $(CHECKS)/flat_annotation_fault/func_ss_100C_1v60.log
+	@echo "flat-annotation-fault: unannotated nets caught"
+
 # Clock arrival at the port registers in every mode and corner
 .PHONY: clock-skew clock-skew-fault $(addprefix clock-skew-,$(FLAT_RUNS))
 clock-skew: $(addprefix clock-skew-,$(FLAT_RUNS))
@@ -160,4 +174,4 @@ ir-sum-fault: scripts/ir_sum/ir_sum.tcl
 # Every check and every fault case
 .PHONY: checks checks-fault
 checks: scan-shift flat-timing clock-skew ir-sum
-checks-fault: scan-shift-fault flat-timing-fault clock-skew-fault ir-sum-fault
+checks-fault: scan-shift-fault flat-timing-fault flat-annotation-fault clock-skew-fault ir-sum-fault

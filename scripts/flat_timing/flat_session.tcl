@@ -41,7 +41,9 @@ foreach tile $tiles {
   }
 }
 
-# Annotate each level's parasitics, the tiles' under their instance
+# Annotate each level's parasitics, the tiles' under their instance. The top
+# is read first, because each tile's port nets are joined to the top net that
+# they continue, and reading the top afterwards would replace those networks.
 sta::redirect_string_begin
 read_spef $::env(TOP_SPEF)
 foreach tile $tiles {
@@ -52,16 +54,96 @@ if {[regexp {Error|Warning} $messages]} {
   puts -nonewline $messages
   stop "the parasitics do not read cleanly"
 }
+
+# List the unannotated and the partially annotated drivers
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found \d+ partially unannotated drivers} $annotation]} {
   stop "no parasitic annotation report"
 }
-if {$parasitics eq "extracted"} {
-  puts "$check: $label: extracted parasitics, $unannotated drivers unannotated"
-} else {
-  puts "$check: $label: no parasitics, placement estimate with the kit's layer RC at every corner ($unannotated drivers unannotated)"
+set unannotated {}
+set partial {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[string match "Found * partially unannotated drivers*" $line]} {
+    set section partial
+  } elseif {[string match "Found * unannotated drivers*" $line]} {
+    set section unannotated
+  } elseif {$section ne "" && [regexp {^ (\S.*)$} $line -> name]} {
+    lappend $section $name
+  }
+}
+
+proc load_count {pin} {
+  set count 0
+  foreach vertex [$pin vertices] {
+    if {$vertex eq "NULL"} {
+      continue
+    }
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr count
+      }
+    }
+    $edges finish
+  }
+  return $count
+}
+
+# Leave out the drivers that reach no load, since they have no wire to
+# extract and time nothing. They are the clock tree's dummy loads, whose
+# outputs the tree builder leaves open, the unused output of each tie cell,
+# the SRAMs' port 0 read data (port 0 only writes), other cells whose output
+# reaches nothing, and input ports that nothing reads. Every other unannotated
+# or partially annotated driver fails the session.
+set ports {}
+set iterator [[sta::top_instance] pin_iterator]
+while {[$iterator has_next]} {
+  set pin [$iterator next]
+  dict set ports [get_full_name $pin] $pin
+}
+$iterator finish
+set left_out {}
+set missing {}
+foreach name $unannotated {
+  if {[dict exists $ports $name]} {
+    set pin [dict get $ports $name]
+    set kind "unused input ports"
+  } else {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend missing $name
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match clkload* [get_name $cell]]} {
+      set kind "clock tree dummy loads"
+    } elseif {[string match sky130_fd_sc_hd__conb_* $master]} {
+      set kind "open tie outputs"
+    } elseif {[string match sky130_sram_* $master]} {
+      set kind "open SRAM outputs"
+    } else {
+      set kind "cells without a load"
+    }
+  }
+  if {[load_count $pin]} {
+    lappend missing $name
+  } else {
+    dict incr left_out $kind
+  }
+}
+set kinds [join [lmap {kind count} $left_out {format "%d %s" $count $kind}] ", "]
+set quiet [expr {[llength $unannotated] - [llength $missing]}]
+set origin [expr {$parasitics eq "extracted" ? "extracted parasitics" : "no parasitics, placement estimate with the kit's layer RC at every corner"}]
+puts "$check: $label: $origin, [llength $missing] drivers with loads unannotated, [llength $partial] partially annotated, $quiet without a load left out ($kinds)"
+if {[llength $missing] || [llength $partial]} {
+  foreach name [lrange [concat $missing $partial] 0 9] {
+    puts "$check: $label: unannotated: $name"
+  }
+  stop "FAIL, unannotated nets"
 }
 
 # Read the top's constraints, propagating clocks once both levels have a tree
