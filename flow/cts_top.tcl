@@ -6,8 +6,10 @@
 # The SRAMs join the register tree afterwards, and the tiles get their own
 # branch along the channel.
 proc prepare_clock_tree {} {
-  global sram tile_master held_clock_pins clock_gate_cell clock_gate_drive_cell
+  global sram tile_master held_clock_pins clock_gate_cell clock_gate_drive_cell clock_wire_rc
   set block [ord::get_db_block]
+  lassign $clock_wire_rc resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 
   # Release the placement fences. Every cell is placed, and the legalizer
   # keeps cells that are not a fence's members out of it, so the clock,
@@ -132,32 +134,91 @@ proc finish_clock_tree {} {
       [[$iterm getMTerm] getName] [[lindex $best 1] getName] [expr {$best_distance / 1000.0}]]
   }
 
-  # Build the tiles' branch along the channel: a buffer in the middle, one
-  # between each pair of tiles, and a net from each to the two tile pins.
-  # The branch is symmetric, so the four tiles are clocked together.
+  # Build the tiles' branch: from the clock pin through the SRAM gap
+  # nearest to it, then along the channel to a point between each pair of
+  # tiles and on to each tile pin, with a buffer at least every
+  # tile_branch_step um. The branch is symmetric, so the four tiles are
+  # clocked together, and its short nets keep the estimate close to the
+  # routed delay.
   set tile_pins [lsort -command {apply {{a b} {
     expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
   }}} $tile_pins]
   set pin_x [lmap iterm $tile_pins {lindex [$iterm getAvgXY] 1}]
   set pin_y [lindex [[lindex $tile_pins 0] getAvgXY] 2]
   set branch_y [expr {$pin_y - 8 * $row_height}]
-  set middle_net [odb::dbNet_create $block tile_clock_middle]
-  add_clock_buffer tile_clock_middle_buffer $tile_clock_buffer \
-    [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}] $branch_y $root_net $middle_net
+  set root_x [[$input_buffer getBBox] xMin]
+  set root_y [expr {[[$input_buffer getBBox] yMax] + $row_height}]
+  set sram_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram} {
+      lappend sram_boxes [$inst getBBox]
+    }
+  }
+  set sram_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $sram_boxes]
+  set gap_x ""
+  foreach left [lrange $sram_boxes 0 end-1] right [lrange $sram_boxes 1 end] {
+    set x [expr {([$left xMax] + [$right xMin]) / 2}]
+    if {$gap_x eq "" || abs($x - $root_x) < abs($gap_x - $root_x)} {
+      set gap_x $x
+    }
+  }
+  set below [expr {[[lindex $sram_boxes 0] yMin] - 2 * $row_height}]
+  set above [expr {[[lindex $sram_boxes 0] yMax] + 2 * $row_height}]
+  set middle_x [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}]
+  set step [expr {round($::tile_branch_step * $dbu)}]
+  set middle_net [clock_chain tile_clock_trunk $root_net [concat \
+    [path_points [list $root_x $root_y] [list $gap_x $below] $step 1] \
+    [list [list $gap_x $above]] \
+    [path_points [list $gap_x $above] [list $middle_x $branch_y] $step 1]]]
   foreach side {west east} pair {{0 1} {2 3}} {
-    set net [odb::dbNet_create $block tile_clock_$side]
     lassign $pair first second
-    add_clock_buffer tile_clock_${side}_buffer $tile_clock_buffer \
-      [expr {([lindex $pin_x $first] + [lindex $pin_x $second]) / 2}] $branch_y $middle_net $net
+    set pair_x [expr {([lindex $pin_x $first] + [lindex $pin_x $second]) / 2}]
+    set pair_net [clock_chain tile_clock_$side $middle_net \
+      [path_points [list $middle_x $branch_y] [list $pair_x $branch_y] $step 1]]
     foreach index $pair {
+      set net [clock_chain tile_clock_$index $pair_net \
+        [path_points [list $pair_x $branch_y] [list [lindex $pin_x $index] $branch_y] $step 1]]
       [lindex $tile_pins $index] connect $net
     }
   }
-  foreach name {tile_clock_middle tile_clock_west tile_clock_east} {
-    [$block findNet $name] setSigType CLOCK
-  }
   $root_net setSigType CLOCK
+  set ::tile_branch_head [get_pins tile_clock_trunk_0/A]
   puts "cts: tile clock branch built along the channel at y [expr {$branch_y / double($dbu)}] um"
+}
+
+# Points along an L-shaped path, first along x, then along y, at most step
+# apart. The start is left out, and so is the end unless asked for.
+proc path_points {from to step {with_end 0}} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / $step)))}]
+  set points {}
+  set last [expr {$with_end ? $count : $count - 1}]
+  for {set i 1} {$i <= $last} {incr i} {
+    set distance [expr {$length * $i / double($count)}]
+    set along_x [expr {min($distance, abs($x1 - $x0))}]
+    set along_y [expr {$distance - $along_x}]
+    set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $along_x}]
+    set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * $along_y}]
+    lappend points [list [expr {round($x)}] [expr {round($y)}]]
+  }
+  return $points
+}
+
+# Chain clock buffers through a list of points and return the last net
+proc clock_chain {name input points} {
+  global tile_clock_buffer
+  set block [ord::get_db_block]
+  set index 0
+  foreach point $points {
+    set net [odb::dbNet_create $block ${name}_$index]
+    $net setSigType CLOCK
+    add_clock_buffer ${name}_$index $tile_clock_buffer {*}$point $input $net
+    set input $net
+    incr index
+  }
+  return $input
 }
 
 # Read the tiles' internal clock latency from their slow view
@@ -233,7 +294,7 @@ proc balance_clock_tree {} {
       set head(ungated) [get_pins [[$iterm getInst] getName]/A]
     }
   }
-  set head(tiles) [get_pins tile_clock_middle_buffer/A]
+  set head(tiles) $::tile_branch_head
   foreach key [array names members] {
     if {![info exists head($key)]} {
       set head($key) [get_pins -of_objects [get_cells $key] -filter "lib_pin_name == CLK"]

@@ -5,6 +5,10 @@ source flow/common.tcl
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_checkpoint $results/$::env(STAGE_INPUT).odb
+if {[info exists clock_wire_rc]} {
+  lassign $clock_wire_rc resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+}
 set start [clock seconds]
 
 # Repair hold on placement parasitics

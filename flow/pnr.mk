@@ -54,23 +54,57 @@ build/rsu_top/4_cts.odb: build/rsu_top/4_cts.inputs
 	$(call run_stage,rsu_top,cts,4_cts,STAGE_ROLES=slow)
 	$(call run_stage,rsu_top,hold,4_cts_hold,STAGE_INPUT=4_cts STAGE_OUTPUT=4_cts)
 
+# The top repairs hold on the global routes at the fast corner alone, in
+# a session between the global and the detailed part of the route stage
+build/rsu_top/5_route.inputs: flow/route_hold.tcl
+build/rsu_top/5_route.odb: build/rsu_top/5_route.inputs
+	$(call run_stage,rsu_top,route,5_groute,STAGE_ROLES=slow ROUTE_PART=global STAGE_OUTPUT=5_groute)
+	$(call run_stage,rsu_top,route_hold,5_groute_hold,STAGE_INPUT=5_groute STAGE_OUTPUT=5_groute_hold)
+	$(call run_stage,rsu_top,route,5_route,STAGE_ROLES=slow ROUTE_PART=detail STAGE_INPUT=5_groute_hold)
+
+# Parasitics of a routed database, one corner a session
+define extract_corner
+build/rsu_top/%_$(1).spef: build/rsu_top/%.odb flow/extract.tcl flow/rsu_top.cfg.tcl
+	$$(call run_stage,rsu_top,extract,$$*_$(1)_extract,CORNER=$(1) ODB=$$< SPEF=$$@)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call extract_corner,$(corner))))
+
 # Repair of the top's slew, setup and hold on the routed and extracted
-# database. Its detailed routing did not converge in the time at hand, so
-# the final database still comes from the route stage.
+# database: slew and setup at the slow corner, then hold at the fast one.
+# Each session routes only the nets that it changed.
 build/rsu_top/6_repair.inputs: SETTINGS = $(OPENROAD_VERSION)
-build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl $(call stage_scripts,rsu_top)
-build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs
-	$(call run_stage,rsu_top,repair,6_repair_setup_extract,STAGE_ROLES=slow STAGE_INPUT=5_route EXTRACT_ONLY=1)
+build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl flow/extract.tcl $(call stage_scripts,rsu_top)
+build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_ss_100C_1v60.spef
 	$(call run_stage,rsu_top,repair,6_repair_setup,STAGE_ROLES=slow STAGE_INPUT=5_route STAGE_OUTPUT=6_repair_setup)
-	$(call run_stage,rsu_top,repair,6_repair_extract,STAGE_ROLES=fast STAGE_INPUT=6_repair_setup EXTRACT_ONLY=1)
+	$(call run_stage,rsu_top,extract,6_repair_setup_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
+	  ODB=build/rsu_top/6_repair_setup.odb SPEF=build/rsu_top/6_repair_setup_ff_n40C_1v95.spef)
 	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=6_repair_setup STAGE_OUTPUT=6_repair)
+
+# Timing of a routed top in every mode and corner, one session each, as
+# sign-off times it (make timing-6_repair, timing-final)
+TIMING_MODES := func shift
+timing-%: $(foreach corner,$(VIEW_CORNERS),build/rsu_top/%_$(corner).spef) flow/timing.tcl
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    reports=build/rsu_top/timing/$*/$$mode/$$corner; mkdir -p $$reports; \
+	    LEVEL=rsu_top MODE=$$mode CORNER=$$corner ODB=build/rsu_top/$*.odb SPEF=build/rsu_top/$*_$$corner.spef \
+	      REPORTS=$$reports $(OPENROAD) flow/timing.tcl > $$reports/timing.log 2>&1 \
+	      || { tail -20 $$reports/timing.log; exit 1; }; \
+	    grep -E '^timing: ' $$reports/timing.log; \
+	  done; \
+	done
 
 # Keep every checkpoint that a stage wrote, even when a later command of the
 # same recipe fails
-.PRECIOUS: build/%.odb
+.PRECIOUS: build/%.odb build/%.spef
 
 build/%/final.odb build/%/final.def &: build/%/final.inputs
 	$(call run_stage,$*,finish,final,STAGE_INPUT=5_route)
+
+# The top's final database comes from the repair on the routed database
+build/rsu_top/final.inputs: build/rsu_top/6_repair.odb
+build/rsu_top/final.odb build/rsu_top/final.def &: build/rsu_top/final.inputs
+	$(call run_stage,rsu_top,finish,final,STAGE_INPUT=6_repair)
 
 # GDS, merged from the cells' and macros' own layouts
 KLAYOUT := klayout -zz

@@ -1,10 +1,12 @@
 # Routing
 
-set stage_roles {slow fast}
+set stage_roles [expr {[info exists ::env(STAGE_ROLES)] ? $::env(STAGE_ROLES) : {slow fast}}]
 source flow/common.tcl
 set ::scan_enable_free 1
 set ::clock_tree_built 1
-read_checkpoint $results/4_cts.odb
+set part [expr {[info exists ::env(ROUTE_PART)] ? $::env(ROUTE_PART) : "all"}]
+set input [expr {[info exists ::env(STAGE_INPUT)] ? $::env(STAGE_INPUT) : "4_cts"}]
+read_checkpoint $results/$input.odb
 set start [clock seconds]
 
 # Route globally
@@ -21,29 +23,42 @@ if {![info exists global_route_options]} {
 global_route -congestion_report_file $results/5_route_congestion.rpt -verbose {*}$global_route_options
 puts "route: global routing after [expr {[clock seconds] - $start}] s"
 
-# Repair timing on routed estimates, rerouting what moved
-estimate_parasitics -global_routing
-global_route -start_incremental
-if {[info exists route_slew_repair] && $route_slew_repair} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Repair timing on routed estimates, rerouting what moved. Split in parts,
+# the global routes are repaired first and hold in a session of its own.
+if {$part ne "detail"} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  if {[info exists route_slew_repair] && $route_slew_repair} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  if {![info exists route_hold_repair] || $route_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  global_connect
 }
-repair_timing -setup -setup_margin $setup_margin
-if {![info exists route_hold_repair] || $route_hold_repair} {
-  repair_timing -hold -hold_margin $hold_margin
+if {$part eq "global"} {
+  estimate_parasitics -global_routing
+  report_stage route 5_global_route_setup
+  write_db $results/$::env(STAGE_OUTPUT).odb
+  exit
 }
-detailed_placement
-check_placement
-global_route -end_incremental
-global_connect
 
 # Protect gates on long nets with diodes
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
 global_connect
 
-# Repair the slew that the diodes cost, rerouting what moved
+# Repair the slew that the diodes cost, and setup after a hold session,
+# rerouting what moved
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {$part eq "detail"} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -57,13 +72,28 @@ puts "route: detailed routing after [expr {[clock seconds] - $start}] s"
 # Repair the antenna breaks left on the routed nets, routing again each time
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
   repair_antennas $antenna_diode
+  if {[info exists legalize_diodes] && $legalize_diodes} {
+    detailed_placement
+  }
   detailed_route -output_drc $results/5_route_drc.rpt -save_guide_updates -verbose 1
 }
 puts "route: antenna repair done after [expr {[clock seconds] - $start}] s"
 
+# Give the late change's room back to the filler
+set keepers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match eco_room_keeper* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr keepers
+  }
+}
+if {$keepers > 0} {
+  puts "route: $keepers cells holding the late change's room removed"
+}
+
 # Fill empty sites and check
 filler_placement $fill_cells
 global_connect
-check_placement
+check_placement -verbose
 check_antennas
 write_db $results/5_route.odb

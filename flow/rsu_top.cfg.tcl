@@ -34,6 +34,10 @@ foreach corner $corners {
   set libs($corner) [list $kit/sky130_fd_sc_hd__$corner.lib]
 }
 
+# Cut resistances in ohms, as sign-off extracts with them. The technology LEF
+# gives none, and the layer settings for estimates leave them near zero.
+set via_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # Macros
 # The SRAM has a typical view only, so that view serves every corner under
 # the SDC's 10% derate. The tile's views are written per corner by its own flow.
@@ -89,7 +93,7 @@ set scan_chains {16 17 18 19}
 set scan_max_length 1000
 set scan_band 10
 set scan_enable_buffer sky130_fd_sc_hd__buf_6
-set scan_enable_fanout 24
+set scan_enable_fanout 12
 
 # Power grid
 set rail_width 0.48
@@ -111,6 +115,15 @@ set place_fences flow/place_top.tcl
 set register_block_cells {u_regs/* u_clock_ctrl/*}
 set register_block_density 0.5
 
+# One tie cell beside each constant input. A single tie drove the tiles'
+# tile_id pins across the whole channel (2.4 ns of slew at ss).
+set tie_separation 2
+
+# Keep a room free beside the token state in the merge column for the late
+# change's logic. The room is filled only with filler cells.
+set eco_room_cells {u_ring_merge/u_state_a/* u_ring_merge/u_state_b/*}
+set eco_room_size {60 60}
+
 # Clock tree
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -122,6 +135,12 @@ set clock_tree_steps flow/cts_top.tcl
 set clock_input_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_drive_cell sky130_fd_sc_hd__sdlclkp_4
 set tile_clock_buffer sky130_fd_sc_hd__clkbuf_16
+# The router lays most clock wire on met1 and met2, whatever the clock
+# layer range asks. On the routed top (r11) clock nets averaged 0.77 ohm
+# and 0.15 fF per um at ss against 0.16 ohm for met3, so the tree's
+# estimate uses the measured figures.
+set clock_wire_rc {7.5e-4 1.6e-4}
+set tile_branch_step 500
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_delay_step 0.2
 set clock_balance_threshold 0.1
@@ -150,14 +169,24 @@ set antenna_diode {sky130_fd_sc_hd__diode_2}
 set antenna_rounds 5
 
 # Routing
-# Hold is repaired on the extracted routed database instead, where the
-# estimate's error is gone
+# Hold is repaired on the global routes at the fast corner alone, in a
+# session of its own. On the routed top (r11) extraction read hold up to
+# 0.07 ns worse than the global-route estimate.
 set route_hold_repair 0
+set route_hold_session 1
+set route_hold_margin 0.15
+set legalize_diodes 1
 set min_routing_layer met1
 set max_routing_layer met5
 set min_clock_layer met3
 set supply_pin_layer met5
 
 # Repair on the routed database
-set routed_hold_margin 0.05
-set final_input 6_repair
+# Its timing agrees with sign-off's to the picosecond, so the margins only
+# cover the wires of rerouted nets.
+set routed_slew_margin 10
+set routed_cap_margin 10
+set routed_setup_margin 0.03
+set routed_hold_margin 0.03
+set hold_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
+set eco_filler_reach {10 25 60}
