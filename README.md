@@ -106,6 +106,7 @@ simulation, and ends with a line `N passed, N failed`.
 | `make synth` | synthesis of both levels (`build/<level>/synth.v`) |
 | `make place`, `make cts`, `make route`, `make finish` | layout stages, each from the previous stage's database |
 | `make views` | the tile's LEF and Liberty for the top |
+| `make handoff` | hand-off views of the tile, the top and the ECO top in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC, tile port budgets) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 | `make checks` | own checks: scan shift, flat timing, port-register skew, IR sum |
 | `make xcheck`, `make checker-codes` | four-state control outputs after reset; code inputs of every checker cell |
