@@ -77,7 +77,7 @@ proc add_clock_buffer {name master x y input output} {
 }
 
 proc finish_clock_tree {} {
-  global held_clock_pins clock_input_buffer tile_clock_buffer tile_master
+  global held_clock_pins clock_input_buffer tile_clock_buffer tile_master sram_clock_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -92,8 +92,8 @@ proc finish_clock_tree {} {
   set input_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
   set root_net [[$input_buffer findITerm X] getNet]
 
-  # Hang each SRAM clock pin on the nearest leaf net of the ungated register
-  # tree
+  # Clock each SRAM clock pin beside the nearest leaf of the ungated
+  # register tree
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
@@ -114,6 +114,7 @@ proc finish_clock_tree {} {
     error "no leaf of the register tree found"
   }
   set tile_pins {}
+  set sram_buffers {}
   foreach iterm $held_clock_pins {
     if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
       lappend tile_pins $iterm
@@ -129,9 +130,20 @@ proc finish_clock_tree {} {
         set best_distance $distance
       }
     }
-    $iterm connect [lindex $best 1]
-    puts [format "cts: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [[lindex $best 1] getName] [expr {$best_distance / 1000.0}]]
+    # Give the pin a buffer of its own beside it, in parallel with the
+    # nearest leaf buffer. Hung on the leaf net itself, the pin added up to
+    # 400 um of met1 to it, 0.64 ns at ff on the global routes (r12).
+    set leaf_input [[[lindex $best 0] findITerm A] getNet]
+    set net [odb::dbNet_create $block [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock]
+    $net setSigType CLOCK
+    set box [[$iterm getInst] getBBox]
+    set pin_y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 2 * $row_height : [$box yMin] - 3 * $row_height}]
+    add_clock_buffer sram_clock_buffer[llength $sram_buffers] $sram_clock_buffer $x $pin_y $leaf_input $net
+    lappend sram_buffers $net
+    $iterm connect $net
+    puts [format "cts: %s/%s on its own buffer beside it, in parallel with %s, %.0f um away" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[lindex $best 0] getName] \
+      [expr {$best_distance / 1000.0}]]
   }
 
   # Build the tiles' branch: from the clock pin through the SRAM gap

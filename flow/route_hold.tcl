@@ -21,12 +21,14 @@ puts [format "route_hold: hold worst slack %.3f ns, %d endpoints under the margi
   [sta::worst_slack -min] [llength [find_timing_paths -path_delay min -group_path_count 100000 \
   -slack_max $route_hold_margin]] [expr {[clock seconds] - $start}]]
 
-# Repair hold at the fast corner, rerouting what moved
+# Repair hold at the fast corner, rerouting what moved. The detailed part
+# routes globally again from scratch, so congestion left here only blurs
+# this session's estimate.
 global_route -start_incremental
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 global_connect
 estimate_parasitics -global_routing
 puts [format "route_hold: hold worst slack %.3f ns after %d s" [sta::worst_slack -min] \

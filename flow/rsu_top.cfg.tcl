@@ -129,18 +129,23 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # Registers sit sparsely along the strip, and the H-tree's leaf nets ran up
 # to 1.4 mm at global route. Clusters of at most 80 um keep them short.
+# Trunk nets of the tree ran up to 2.5 mm around the SRAMs, and at global
+# route two of them read 0.44 and 0.56 ns at ff where the tree had been
+# balanced on much less (r12). Buffers every 250 um bound that error.
 set cts_options {-delay_buffer_derate 0 -sink_clustering_enable -sink_clustering_size 10
-  -sink_clustering_max_diameter 80}
+  -sink_clustering_max_diameter 80 -distance_between_buffers 250}
 set clock_tree_steps flow/cts_top.tcl
 set clock_input_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_drive_cell sky130_fd_sc_hd__sdlclkp_4
 set tile_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 # The router lays most clock wire on met1 and met2, whatever the clock
 # layer range asks. On the routed top (r11) clock nets averaged 0.77 ohm
 # and 0.15 fF per um at ss against 0.16 ohm for met3, so the tree's
 # estimate uses the measured figures.
 set clock_wire_rc {7.5e-4 1.6e-4}
 set tile_branch_step 500
+
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_delay_step 0.2
 set clock_balance_threshold 0.1
@@ -174,7 +179,7 @@ set antenna_rounds 5
 # 0.07 ns worse than the global-route estimate.
 set route_hold_repair 0
 set route_hold_session 1
-set route_hold_margin 0.15
+set route_hold_margin 0.1
 set legalize_diodes 1
 set min_routing_layer met1
 set max_routing_layer met5
