@@ -144,7 +144,8 @@ made yet (the top's routing and drop) says so there.
      - After each tile's turn the token returns to upstream, which sends until
        it has matched that turn's words or has no packet ready. The frozen
        design keeps exhaustive service.
-     - the ECO's ``+test=workload`` (upstream share) and its sign-off
+     - the late change's ``+test=saturation`` (upstream share) and the
+       ECO's sign-off
    * - S4
      - An AXI access was taken, and a core reset alone then reset the register
        block. The access was dropped, and the master waits for ever for a
@@ -181,18 +182,20 @@ made yet (the top's routing and drop) says so there.
        keeps the token without limit. Every other source waits as long, and
        only the 16-word limit of the late change bounds that wait.
      - known limitation of the frozen design
-     - The late change (S3).
-     - the ECO's ``+test=workload`` (upstream share)
+     - The late change (S3, L1 to L7).
+     - the late change's ``+test=saturation`` and ``+test=backlog``, and
+       its Murphi model run (*Protocol Models*)
 
 Second review
 =============
 
 Cases S1 to S5 come from a second review of the plan, also found by reading
 it against the requirements before any RTL was written. S1, S2, S4 and S5 are
-fixed in the specification. S3 is not built yet. The frozen design keeps
-exhaustive service, the specification states the rule that the late change
-will implement, and the spare cells that the plan already reserved beside the
-merge cover it, so the spare-cell part of the case was already handled.
+fixed in the specification. S3 is built as the late change, an ECO on the
+frozen design, which keeps exhaustive service. Its rule was reviewed again
+before its RTL was written (cases L1 to L7). It needs new logic beside the
+token state rather than spare cells, so the layout keeps a room free for it
+there.
 
 Later findings
 ==============
@@ -202,3 +205,95 @@ timing of *Ports and Registers* was written against the RTL, and it is fixed
 in the specification and the RTL. M1 is a finding of the protocol models
 (*Protocol Models*). The frozen design keeps exhaustive service, and the late
 change removes the limitation.
+
+Review of the late change
+=========================
+
+The late change alters the merge's service rule, so it was reviewed against
+the requirements before its RTL was written. The review worked through
+saturation with mixed packet sizes, credit stalls during upstream's answer,
+resets in mid-turn, the turn count at its limit, the units east of this one
+and the duplicated state, with small word-level and segment-level models of
+the rule. Cases L1 to L7 below came out of it, and *RSU Periphery
+Specification* (Late change) now carries each fix. The tests named are the
+late change's bench runs and the late-change run of the Murphi model
+(*Protocol Models*), both applied to the frozen tree as the ECO's patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Tile 0 is the only source with packets and sends 2-word packets. Its
+       count passes 16 and rule 1 lets it go on, since no other source is
+       ready. A 5-bit count wraps at word 32, so when upstream's header
+       arrives after 34 words tile 0 keeps the token for seven more packets,
+       and upstream would owe an answer of 34 words that the count cannot
+       hold. "A turn is 16 to 31 words" is false.
+     - serious
+     - The count stops at 31. A tile at 16 or more passes the token at the
+       first packet end at which another source has a packet ready.
+     - ``+test=backlog`` (tile 0 alone, turns over 31 words), the late-change
+       model (count never wraps)
+   * - L2
+     - Tile 0's turn is 31 words and upstream sends 15-word packets, so its
+       answer must be 45 words. One 5-bit up-count for both turns wraps
+       during the answer, and the 31 it must reach was never kept.
+     - serious
+     - The count keeps the tile turn's words and falls by one with each
+       word of the answer. The answer ends at the first upstream packet end
+       with the count at 0, so no count exceeds 31.
+     - ``+test=saturation``, ``+test=backlog`` (order of every packet
+       start against the rule), the late-change model
+   * - L3
+     - The tiles are empty and upstream has a backlog, so upstream keeps the
+       token "while it has packets ready". Tile 2 commits a packet and waits
+       as long as the backlog lasts, in a saturated segment for ever, and
+       its buffer fills.
+     - serious
+     - Upstream outside an answer passes the token at every packet end at
+       which a tile has a packet ready.
+     - ``+test=backlog`` (every tile sends while upstream always has a
+       packet ready), the late-change model (bounded wait for every source)
+   * - L4
+     - Tile 0 sends one 2-word packet and nothing is ready for seven cycles.
+       Then tile 0 and upstream become ready together. One reading ends the
+       turn and lets upstream answer first, the other lets tile 0 go on for
+       up to 29 more words.
+     - minor
+     - A tile's turn ends at any packet end at which the tile has no packet
+       ready, and the answer follows even while nothing is ready.
+     - the bench's order check at every packet start (all runs)
+   * - L5
+     - The new bits have no reset values. After a reset in tile 2's turn
+       with every tile ready, tile 0 or tile 1 goes first depending on the
+       last-tile value, and bits without reset could leave the copies
+       unequal and raise the checker.
+     - minor
+     - A core reset loads both copies with upstream as holder, the answer
+       bit set, count 0 and tile 3 as served last.
+     - ``+test=turn_resets`` (reset alone in a tile's turn and in an answer)
+   * - L6
+     - The shares hold over whole rounds, but a fixed window of 4,000
+       cycles with 16-word packets reads 124 for the smallest tile, and
+       9-word packets read 499 for upstream.
+     - minor
+     - The specification gives the window bounds with the long-run shares.
+       The saturation run measures 4,096 cycles, a whole number of
+       128-cycle rounds.
+     - ``+test=saturation``
+   * - L7
+     - Over a segment every unit gives its upstream at least half of its
+       east link, so a saturated unit's share halves at each step west. With
+       twelve saturated units and 16-word packets the end cap's unit gets
+       500 permille of the last link and the two westmost units about 0.5
+       permille each.
+     - known limitation
+     - No tile is locked out and the requirement's share for upstream is
+       met. The specification states the per-unit shares as a limitation.
+     - a twelve-unit model of the rule outside the bench (review only)

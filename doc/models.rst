@@ -8,7 +8,9 @@ framing, and credit pulses) and the token that the ring merge passes among
 its sources. ``merge_pipeline.m`` holds the elastic buffer, its bypass and
 the upstream prefetch FIFO register by register. This is the pipeline that
 reads the merge's state (the free prefetch entries) and changes it again some
-cycles later. Every rule of both models is one clock edge of the whole
+cycles later. The late change's patch (``eco/rsu_late_change.patch``) adds
+its turn rule to the message model, where a constant selects it in place of
+exhaustive service. Every rule of both models is one clock edge of the whole
 segment, so a counterexample is a cycle-by-cycle case that you can replay in
 the testbench.
 
@@ -26,6 +28,7 @@ checkout, run:
 .. code-block:: sh
 
    make model          # both models, each must report no error
+                       # (with the late change's patch, its two runs too)
    make model-faults   # the broken variants, each must fail on its property
 
 ``model/check.sh`` copies a model to ``build/model/``, sets the constants
@@ -138,7 +141,9 @@ ready source. The testbench can check that bound in the R3 run.
 
 The bounded wait counts hand-overs. Under exhaustive service a holder whose
 next packet is always ready keeps the token, and the model does not bound
-that. The 16-word limit of the late change does.
+that. The variant ``backbone_msgs-exhaustive-wait`` counts the words instead
+and fails. The turn rule of the late change bounds the wait (see
+`Late change`_).
 
 The model leaves out tiles T2 and T3, the packet buffer's write side and
 read loop (a tile's packet is present at once), the elastic buffer's SRAM
@@ -259,6 +264,142 @@ longer than 3 words, the downstream unit beyond its credit pulses, and the
 token order among more than two sources (see the message model).
 
 
+Late change
+-----------
+
+With ``LATE_CHANGE=1`` the message model replaces exhaustive service with the
+turn rule of the late change. The merge then holds two more registers, the
+turn count and the index of the tile served last. A tile's turn counts the
+tile's words up from 0, header included, and the count stops at its maximum.
+The tile passes the token at a choice between packets once the count has
+reached the turn limit and another source has a packet ready, or as soon as
+it has no packet ready itself. The token then goes to upstream, and the
+count, which holds the tile's words, counts upstream's words down to 0.
+Upstream's answer ends when the count is 0 or when a tile is ready and
+upstream is not. The token then goes to the first ready tile after the one
+served last, in ring order. Upstream keeps the token while no tile is ready.
+After reset upstream holds the token with a count of 0 and the last tile is
+the highest, so the first ready tile is served first.
+
+The model keeps the design's proportions at a smaller size. The turn limit
+equals the longest packet (3 words against the design's 16), so the count
+stops at 5, as the design's 5-bit count stops at 31 = 15 + 16. A turn with
+another source ready is 3 to 5 words long. The tiles T0 and T1, the credit
+paths and the neighbours are those of the message model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check in the model
+   * - Turn limit
+     - ``tile passes the token before its turn limit`` and ``tile keeps the
+       token past its turn limit``: at every choice between packets, a tile
+       that is ready keeps the token while it has sent fewer than 3 words in
+       its turn and passes it once it has sent 3 or more and another source
+       is ready. An observer counts the words on the link for this.
+   * - Turn count
+     - Invariant ``turn count wraps``: during a tile's turn the count equals
+       the tile's words in the turn, held at 5.
+   * - Answer
+     - ``answer shorter than the tile turn``: no tile gets the token while
+       upstream is ready and has sent fewer words than the last tile turn
+       (held at 5). ``upstream keeps the token past its answer``: upstream
+       does not keep the token with a packet ready once it has sent that
+       many words while a tile is ready.
+   * - Tile order
+     - ``token goes to a tile out of turn``: the token reaches the first
+       ready tile after the tile whose turn came last, checked against an
+       observer that is reset to the last tile.
+   * - No idle link
+     - ``merge idle with a source ready and credit``: the link is idle while
+       a source is ready only when the token holder waits for credit.
+   * - Bounded wait
+     - Invariant ``bounded wait in words``: while a source has a packet
+       ready, the other sources send at most 5 words (upstream) or 19 words
+       (a tile) on the east link before its header leaves.
+   * - Deadlock
+     - Rumur's deadlock check and liveness ``segment drains``.
+
+The wait is counted in words sent by other sources, so the cycles in which
+the token holder waits for credit do not count, and the bound does not depend
+on the east neighbour. Because the link is idle with a source ready only
+during such a wait, the bound in words is also the bound in cycles while
+the credit covers every packet.
+
+The bounds follow from the rule. Upstream waits through at most one tile
+turn, because a tile passes the token to upstream whenever upstream is
+ready. A turn that upstream waits through ends at the first packet end at
+which the count is at least 16, so it is at most 15 + 16 = 31 words (5 in
+the model). A tile waits longest when it is ready again as its own turn
+ends. It then waits through upstream's answer to that turn, at most
+31 + 15 = 46 words, and the turn and answer of each of the other three
+tiles, at most 31 + 46 = 77 words each. The bound is 46 + 3 x 77 = 277 words
+for a tile (19 in the model, 7 + 5 + 7). The design's figures hold for
+every packet length from 2 to 16 words.
+
+The model run of the late change gave the following results with the same
+Rumur and GCC on two threads. The run ``backbone_msgs-late`` proves the drain
+without the wait counts, and ``backbone_msgs-late-wait`` adds them without
+the drain proof, since the counts only observe and the drain proof takes
+too long over their states. Both check every other property above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``backbone_msgs-late``
+     - ``LATE_CHANGE=1 WORD_WAIT=0``
+     - 452,736
+     - 2,959,280
+     - 82 s
+     - no error
+   * - ``backbone_msgs-late-wait``
+     - ``LATE_CHANGE=1 DRAIN_CHECK=0``
+     - 6,661,488
+     - 23,549,648
+     - 118 s
+     - no error
+
+Upstream reaches its bound of 5 words (cover ``upstream waits the whole
+bound``). A tile reaches 17 words, and the variant with a bound of 16 shows
+this case. T0 sends a turn of 3 and 2 words and is ready again, upstream
+answers with three 2-word packets, T1 sends 2 and 3 words and upstream
+answers with 6 words again. The 19 words of the bound need an answer of 2,
+2 and 3 words, and the model's 4-word upstream buffer cannot hold the third
+header in time. With ``CAPACITY=5``, which makes every buffer and credit
+count 5 words, a tile reaches the full 19 words, so the bound is exact. That
+run (``TILE_WAIT_BOUND=18`` on four threads) stopped at the wait of 19 after
+19,277,601 states and 181 s, and ``make model`` leaves it out.
+
+The model leaves out the answer bit of the plan's state. Upstream with a
+count of 0 behaves as upstream outside an answer, so the bit always equals
+"upstream holds the token". It also leaves out the duplicated copy of the
+new registers and their checker cells, and tiles T2 and T3, for which the
+bounds above are derived by hand. The merge pipeline model keeps exhaustive
+service.
+
+The late change rests on these decisions, which the RTL and the testbench
+must follow.
+
+#. The turn rules act at every choice between packets, including the cycles
+   in which the holder waits for credit. A tile at its limit that waits for
+   credit passes the token as soon as another source is ready.
+#. Upstream's answer stays open while no source is ready. When upstream and
+   a tile become ready in the same cycle, upstream answers first if its
+   count is above 0, and the tile goes first if the count is 0, which is the
+   case after reset.
+#. The tile served last is updated when the token reaches a tile, before its
+   first header leaves.
+#. A turn, an answer and every hand-over between them are decided in the
+   same cycle as in the frozen design, so no cycle is lost at a hand-over.
+
+
 Decisions the plan leaves open
 ------------------------------
 
@@ -305,7 +446,10 @@ Broken variants
 ---------------
 
 Each broken variant changes one constant of a model and must fail on the
-named property. ``make model-faults`` runs them all.
+named property. ``make model-faults`` runs them all. The variants whose names
+contain ``late`` also set ``LATE_CHANGE=1``, and all of them except the two
+wait variants set ``WORD_WAIT=0``. The variants of the late change and
+``backbone_msgs-exhaustive-wait`` need the late change's patch.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +545,56 @@ named property. ``make model-faults`` runs them all.
      - deadlock
      - 22,649
      - 0 s
+   * - ``backbone_msgs-exhaustive-wait``
+     - ``WORD_WAIT=1`` with exhaustive service (M1)
+     - bounded wait in words
+     - 548,836
+     - 12 s
+   * - ``backbone_msgs-late-count-wraps``
+     - ``FAULT=8``: the turn count wraps from 5 to 0
+     - turn count wraps
+     - 72,351
+     - 3 s
+   * - ``backbone_msgs-late-upstream-keeps``
+     - ``FAULT=9``: upstream keeps the token while it has a packet ready
+     - upstream keeps the token past its answer
+     - 243
+     - 0 s
+   * - ``backbone_msgs-late-no-answer``
+     - ``FAULT=10``: a turn goes straight to the next ready tile
+     - answer shorter than the tile turn
+     - 495
+     - 0 s
+   * - ``backbone_msgs-late-last-reset``
+     - ``FAULT=11``: the last tile resets to T0
+     - token goes to a tile out of turn
+     - 54
+     - 0 s
+   * - ``backbone_msgs-late-pass-late``
+     - ``FAULT=12``: the turn limit is compared with 4
+     - tile keeps the token past its turn limit
+     - 1,830
+     - 0 s
+   * - ``backbone_msgs-late-pass-early``
+     - ``FAULT=13``: the turn limit is compared with 2
+     - tile passes the token before its turn limit
+     - 414
+     - 0 s
+   * - ``backbone_msgs-late-answer-waits``
+     - ``FAULT=14``: the answer waits for upstream while a tile is ready
+     - merge idle with a source ready and credit
+     - 405
+     - 0 s
+   * - ``backbone_msgs-late-upstream-wait``
+     - ``UPSTREAM_WAIT_BOUND=4``, below the bound
+     - bounded wait in words
+     - 493,409
+     - 13 s
+   * - ``backbone_msgs-late-tile-wait``
+     - ``TILE_WAIT_BOUND=16``, below the largest wait reached
+     - bounded wait in words
+     - 6,247,321
+     - 220 s
 
 
 Counterexamples as testbench cases
@@ -559,3 +753,66 @@ Neighbour buffer smaller than a packet
    prefetch FIFO from edge 2 for ever. The token does not skip, so T0's
    packet at edge 14 never leaves either. The design needs a starting credit
    of 512 against packets of at most 16 words.
+
+The cases below come from the variants of the late change. The design's
+figures replace the model's: a turn limit of 16 instead of 3, a count held at
+31 instead of 5, and packets of up to 16 words.
+
+Exhaustive service does not bound the wait (M1)
+   At edge 1 the west neighbour starts P1 and T0 commits a 2-word packet.
+   P1's header heads the upstream queue from edge 2. T0 commits its next
+   packet in each cycle in which its last word leaves, keeps the token and
+   sends 6 words at edges 3 to 11 while upstream waits. Under the late change,
+   keep T0 saturated with 2-word packets and upstream backlogged, and check
+   that at most 31 words of T0 leave between the arrival of an upstream
+   header at the head of its FIFO and that header on ``bb_e_*``.
+
+Turn count wraps
+   T0 alone sends 2-word packets, 6 words by edge 10, and the count wraps
+   from 5 to 0 at the sixth word. In the bench, let T0 send more than 31
+   words alone and then present an upstream header. T0 must pass the token
+   at its next packet end, and upstream must answer with 31 to 46 words.
+
+Upstream keeps the token
+   After reset, P1's header and a packet of T0 are ready in cycle 2. The
+   count is 0, so the design serves T0 first, and the variant sends P1. In
+   the bench, present an upstream packet and a packet of every tile in the
+   same cycle after reset, and check the order T0, U, T1. Also hold the
+   tiles idle with upstream backlogged, commit one packet in each tile in
+   turn, and check that its header leaves within 15 words of upstream.
+
+Answer skipped
+   T0 sends a 2-word packet at edges 2 and 3. At edge 3 P1's header heads
+   the upstream queue and T1 commits a packet. T0 has nothing more, so its
+   turn of 2 words ends in cycle 3. The design sends P1 first, and the
+   variant hands the token straight to T1. In the bench, run a T0 turn of 31
+   words against 15-word upstream packets. Exactly 3 upstream packets must
+   leave before T1's header.
+
+Wrong reset of the last tile
+   Both tiles commit a packet at edge 1. The design serves T0 first, and the
+   variant T1. The bench case is the reset order above.
+
+Turn limit too late or too early
+   T0 sends a 3-word packet at edges 2 to 4, and at edge 4 T0 and T1 each
+   commit a packet. T0 has reached the limit, so the design passes the
+   token, and the variant that compares with 4 keeps it. With a 2-word
+   packet T0 is below the limit at edge 3 and keeps the token, and the
+   variant that compares with 2 passes it. In the bench, keep T1 ready and
+   give T0 one 16-word packet (it must pass after it) and then 15-word
+   packets (it must send two before it passes).
+
+Answer waits for upstream
+   T0 sends a 2-word packet at edges 2 and 3 and has nothing more, and T1
+   commits at edge 3. In cycle 3 the answer starts with nothing to send, and
+   the design hands the token to T1 in the same cycle. The variant keeps it
+   with upstream, and the link stays idle with T1 ready and credit 2. In the
+   bench, check that T1's header leaves in the cycle after T0's last word.
+
+Longest waits
+   Upstream waits 5 words when its header and T0's packet are ready at the
+   same time after reset. T0 sends 2 words, waits for credit and sends 3
+   more, and upstream's header leaves at edge 12. The 17-word wait of a tile is described under
+   `Late change`_. In the bench, measure the largest wait of each source in
+   the workload run against 31 and 277 words.
+

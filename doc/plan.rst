@@ -554,8 +554,15 @@ address pins sit low on the east face.
        Each read control sits in the south strip under its macro, by the
        port 1 address pins, since the gaps carry routing alone.
 
-About 24 spare flip-flops and 150 spare gates are reserved for the late
-change, next to the merge and to the packet-buffer read controls.
+The late change needs new logic beside the token state, not a metal-only
+edit, so no spare cells are placed. Instead a room of 60 x 60 um is kept
+free in the merge column, centred on the token state as the first
+placement puts it. Fixed filler cells hold it through placement, the clock
+tree and routing, and the route stage hands it back to ordinary filler
+before the final fill. The placement stage writes its corners to
+``build/rsu_top/eco_room.txt``, and the ECO places its new cells there
+after removing the filler. The change adds about 220 cells and 1,600 um2
+(16 flip-flops), under half of the room.
 
 Pins
 ----
@@ -862,31 +869,55 @@ Late change
 
 In a full segment, exhaustive service lets the units near the end cap starve
 the traffic that comes from further west. The change is an ECO in the top's
-logic next to the packet buffers, and it keeps the outline, the macros and
-the pins. The
-frozen design keeps exhaustive service, and the ECO will implement the rule
-below (S3).
+logic beside the token state, and it keeps the outline, the macros and the
+pins. The frozen design keeps exhaustive service, and the ECO implements the
+rule below (S3, with the review cases L1 to L7 of *Design Review*). A word
+here is a backbone word, the header included.
 
-1. A tile passes the token at the end of the packet with which its words in
-   the current turn reach 16, if another source has a packet ready. Packets
-   are never cut, so a turn is 16 to 31 words, or fewer when the tile runs out
-   of ready packets first.
-2. After each tile's turn the token returns to upstream. Upstream sends until
-   its words in this turn are at least the words of the tile's turn just
-   ended, or until it has no packet ready.
-3. The token then goes to the next tile after the one served last that has a
-   packet ready. If no tile has one, upstream keeps the token while it has
-   packets ready.
+1. A tile's turn ends at the end of the packet with which its words in the
+   turn reach 16, if another source has a packet ready then, and otherwise at
+   the first later packet end at which one has. It also ends at any packet
+   end at which the tile has no further packet ready. Packets are never cut,
+   so with other sources ready a turn is 16 to 31 words.
+2. After each tile's turn upstream answers. Its answer ends at the first
+   upstream packet end at which its words in the answer are at least the
+   words of the tile's turn just ended, and earlier when a tile is ready and
+   upstream has no packet ready.
+3. The token then goes to the next tile after the one served last that has
+   a packet ready. If no tile has one, upstream keeps the token, and passes
+   it at every packet end at which a tile has a packet ready.
 4. Contiguity, the same-cycle hand-over and the wait for credit stay as they
-   are.
+   are. A source that holds the token and waits for credit keeps it.
 
-With every tile saturated and upstream always ready, each tile turn of *w*
-words is followed by an upstream turn of at least *w* words, so upstream gets
-at least half of the downstream cycles. The state grows by a 5-bit turn count
-(0 to 31), a bit that marks upstream's answering turn and the 2-bit index of
-the tile served last. Both copies hold these bits and the checker compares
-them. The spare cells beside the merge and the read controls (about 24
-flip-flops and 150 gates) are sized for this.
+The state grows by a 5-bit turn count, a bit that marks upstream's answer
+and the 2-bit index of the tile served last. The count rises with the
+tile's words and stops at 31, and falls by one with each word of the answer
+to 0, so it never wraps. A core reset loads both copies with upstream as
+holder, the answer bit set, a count of 0 and tile 3 as served last, so that
+tile 0 is served first. Both copies hold the new bits, and the checker
+compares them in the same scheme as the other pairs: 26 pairs, each with its
+own scramble bit, and 26 cells. ERR_INJECT numbers the new bits as SEL 18
+to 22 (count), 23 (answer) and 24 and 25 (tile served last). The late
+change uses bit 4 of the words-left field, which the frozen design never
+sets, as the flag of a holder that waits for credit.
+
+With every tile saturated, upstream always ready and credit never short,
+each tile turn of *w* words is followed by an answer of at least *w* words,
+so upstream gets at least half of the east link's words over whole rounds.
+With every packet 16 words on both sides each tile gets 125 permille and
+upstream 500. A window of *N* cycles can end after a tile turn and before
+its answer, so a measured window shows at least 500 - 500 x 31 / *N*
+permille for upstream (496 for 4,000 cycles), and with 16-word packets at
+least 124 permille for the smallest tile. For tile packets of 16 words and
+upstream packets of at most *b* words the smallest tile's long-run share is
+at least 4,000 / (31 + *b*) permille, 85 for *b* = 16.
+
+Over a segment each unit gives its upstream at least half of its east link,
+so a unit's tiles get a share that halves at each step west when every unit
+is saturated. No tile is locked out, and the requirement's share for
+upstream is met in every unit, but the tiles of the western units get a
+small share of the end cap's link. This is a known limitation of the rule
+(L7 in *Design Review*).
 
 Targets
 =======
