@@ -11,31 +11,7 @@ set ::scan_enable_free 1
 read_checkpoint $results/3_place.odb
 set start [clock seconds]
 
-# Find the clock gate, if any, that feeds a register's clock pin
-proc clock_gate_of {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm GATE] ne "NULL"} {
-      return $inst
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
+source flow/clock_gates.tcl
 
 # Build the tree, with the level's own steps before and after it
 if {[info exists clock_tree_steps]} {

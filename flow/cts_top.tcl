@@ -194,7 +194,6 @@ proc finish_clock_tree {} {
     }
   }
   $root_net setSigType CLOCK
-  set ::tile_branch_head [get_pins tile_clock_trunk_0/A]
   puts "cts: tile clock branch built along the channel at y [expr {$branch_y / double($dbu)}] um"
 }
 
@@ -273,8 +272,8 @@ proc mean_clock_arrival {pins} {
 # a threshold of the latest. The tiles count with their internal latency.
 # The tree builder's own balancing is off, because across this strip it
 # padded every path by several nanoseconds.
-proc balance_clock_tree {} {
-  global clock_delay_buffer clock_delay_step clock_balance_threshold tile_master
+proc balance_clock_tree {{parasitics placement}} {
+  global clock_delay_buffer clock_delay_step clock_balance_threshold tile_master sram
   set block [ord::get_db_block]
   set insertion [tile_insertion_delay]
 
@@ -306,23 +305,48 @@ proc balance_clock_tree {} {
       set head(ungated) [get_pins [[$iterm getInst] getName]/A]
     }
   }
-  set head(tiles) $::tile_branch_head
+  set head(tiles) [get_pins tile_clock_trunk_0/A]
   foreach key [array names members] {
     if {![info exists head($key)]} {
       set head($key) [get_pins -of_objects [get_cells $key] -filter "lib_pin_name == CLK"]
     }
   }
 
+  # On the global routes the SRAMs' clock pins are balanced too, each at
+  # its own buffer, but only ever delayed: an SRAM that arrives late does
+  # not hold back the registers
+  set followers {}
+  if {$parasitics eq "global_routing"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $sram} {
+        continue
+      }
+      foreach name {clk0 clk1} {
+        set pin [get_pins [$inst getName]/$name]
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        set key [get_full_name $pin]
+        set members($key) $pin
+        set head($key) [get_pins -of_objects [get_cells -of_objects $driver] -filter "lib_pin_name == A"]
+        lappend followers $key
+      }
+    }
+  }
+
   set inserted 0
   for {set pass 1} {$pass <= 4} {incr pass} {
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     sta::worst_slack -max
     foreach key [array names members] {
       set mean($key) [mean_clock_arrival $members($key)]
     }
     set mean(tiles) [expr {$mean(tiles) + $insertion}]
-    set latest [tcl::mathfunc::max {*}[lmap key [array names mean] {set mean($key)}]]
+    set latest [tcl::mathfunc::max {*}[lmap key [array names mean] {
+      expr {$key in $followers ? 0 : $mean($key)}
+    }]]
     set delayed 0
+    if {$parasitics eq "global_routing"} {
+      global_route -start_incremental -allow_congestion
+    }
     foreach key [array names members] {
       set count [expr {int(($latest - $mean($key)) / $clock_delay_step + 0.5)}]
       if {$latest - $mean($key) < $clock_balance_threshold || $count == 0} {
@@ -341,12 +365,16 @@ proc balance_clock_tree {} {
       }
       incr delayed
     }
-    puts [format "cts: balance pass %d, ungated %.3f ns, tiles %.3f ns, latest %.3f ns, %d groups delayed" \
-      $pass $mean(ungated) $mean(tiles) $latest $delayed]
+    if {$parasitics eq "global_routing"} {
+      detailed_placement
+      global_route -end_incremental -allow_congestion
+    }
+    puts [format "balance: pass %d on %s, ungated %.3f ns, tiles %.3f ns, latest %.3f ns, %d groups delayed" \
+      $pass [string map {_ " "} $parasitics] $mean(ungated) $mean(tiles) $latest $delayed]
     if {$delayed == 0} {
       break
     }
   }
   detailed_placement
-  puts "cts: $inserted balancing buffers inserted"
+  puts "balance: $inserted balancing buffers inserted"
 }

@@ -19,7 +19,7 @@ $(foreach stage,1_floorplan 2_pdn 3_place 4_cts 5_route final,build/$(1)/$(stage
 build/$(1)/1_floorplan.inputs: build/$(1)/synth.v flow/floorplan.tcl $(call stage_scripts,$(1)) $(KIT_FILES)
 build/$(1)/2_pdn.inputs: build/$(1)/1_floorplan.odb flow/pdn.tcl $(call stage_scripts,$(1))
 build/$(1)/3_place.inputs: build/$(1)/2_pdn.odb flow/place.tcl flow/scan.tcl $(call stage_scripts,$(1))
-build/$(1)/4_cts.inputs: build/$(1)/3_place.odb flow/cts.tcl $(call stage_scripts,$(1))
+build/$(1)/4_cts.inputs: build/$(1)/3_place.odb flow/cts.tcl flow/clock_gates.tcl $(call stage_scripts,$(1))
 build/$(1)/5_route.inputs: build/$(1)/4_cts.odb flow/route.tcl $(call stage_scripts,$(1))
 build/$(1)/final.inputs: build/$(1)/5_route.odb flow/finish.tcl $(call stage_scripts,$(1))
 endef
@@ -56,7 +56,7 @@ build/rsu_top/4_cts.odb: build/rsu_top/4_cts.inputs
 
 # The top repairs hold on the global routes at the fast corner alone, in
 # a session between the global and the detailed part of the route stage
-build/rsu_top/5_route.inputs: flow/route_hold.tcl
+build/rsu_top/5_route.inputs: flow/route_hold.tcl flow/cts_top.tcl flow/clock_gates.tcl
 build/rsu_top/5_route.odb: build/rsu_top/5_route.inputs
 	$(call run_stage,rsu_top,route,5_groute,STAGE_ROLES=slow ROUTE_PART=global STAGE_OUTPUT=5_groute)
 	$(call run_stage,rsu_top,route_hold,5_groute_hold,STAGE_INPUT=5_groute STAGE_OUTPUT=5_groute_hold)

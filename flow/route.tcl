@@ -26,6 +26,11 @@ puts "route: global routing after [expr {[clock seconds] - $start}] s"
 # Repair timing on routed estimates, rerouting what moved. Split in parts,
 # the global routes are repaired first and hold in a session of its own.
 if {$part ne "detail"} {
+  if {[info exists route_clock_balance] && $route_clock_balance} {
+    source flow/clock_gates.tcl
+    source $clock_tree_steps
+    balance_clock_tree global_routing
+  }
   estimate_parasitics -global_routing
   global_route -start_incremental
   if {[info exists route_slew_repair] && $route_slew_repair} {

@@ -179,6 +179,11 @@ set antenna_rounds 5
 # 0.07 ns worse than the global-route estimate.
 set route_hold_repair 0
 set route_hold_session 1
+
+# Balance the tree again on the global routes at ss. On r13 the tiles'
+# pins arrived 0.9 ns before and the registers 0.6 ns after the times that
+# the tree had been balanced to on placement estimates.
+set route_clock_balance 1
 set route_hold_margin 0.1
 set legalize_diodes 1
 set min_routing_layer met1
