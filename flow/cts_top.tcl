@@ -195,6 +195,80 @@ proc finish_clock_tree {} {
   }
   $root_net setSigType CLOCK
   puts "cts: tile clock branch built along the channel at y [expr {$branch_y / double($dbu)}] um"
+
+  split_clock_nets
+}
+
+# Split sinks, each {pin x y}, by alternate median cuts until each group
+# spans at most the given size
+proc split_sinks {sinks span {axis 1}} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set size [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$size <= $span || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set other [expr {3 - $axis}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $other] \
+    [split_sinks [lrange $sorted $half end] $span $other]]
+}
+
+# Give each cluster of registers on a wide clock net, or on a net of the
+# trunk, a buffer of its own. The tree builder left some registers on trunk
+# nets and some leaf nets on both faces of an SRAM, and their clock pins
+# reached 0.29 ns of slew at tt on the global routes (r14's tree).
+proc split_clock_nets {} {
+  global clock_cluster_buffer clock_cluster_span clock_split_span
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {round($clock_cluster_span * $dbu)}]
+  array set sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getInst] findITerm D] eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks([[$iterm getNet] getName]) [list $pin $x $y]
+  }
+  set inserted 0
+  set split 0
+  set trigger [expr {round($clock_split_span * $dbu)}]
+  foreach name [lsort [array names sinks]] {
+    set net [$block findNet $name]
+    set trunk 0
+    set reach $sinks($name)
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend reach [list {} $x $y]
+      } elseif {[string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
+        set trunk 1
+      }
+    }
+    if {!$trunk && [llength [split_sinks $reach $trigger]] < 2} {
+      continue
+    }
+    set groups [split_sinks $sinks($name) $span]
+    incr split
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set x [expr {$sum_x / [llength $group] / $dbu}]
+      set y [expr {$sum_y / [llength $group] / $dbu}]
+      incr inserted
+      insert_buffer -buffer_cell $clock_cluster_buffer -load_pins [lmap sink $group {lindex $sink 0}] \
+        -location [list $x $y] -buffer_name clock_cluster$inserted -net_name clock_cluster${inserted}_net
+    }
+  }
+  puts "cts: $split wide register clock nets split by $inserted cluster buffers"
 }
 
 # Points along an L-shaped path, first along x, then along y, at most step

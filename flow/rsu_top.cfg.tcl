@@ -139,6 +139,9 @@ set clock_input_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_drive_cell sky130_fd_sc_hd__sdlclkp_4
 set tile_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_cluster_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_split_span 300
+set clock_cluster_span 150
 # The router lays most clock wire on met1 and met2, whatever the clock
 # layer range asks. On the routed top (r11) clock nets averaged 0.77 ohm
 # and 0.15 fF per um at ss against 0.16 ohm for met3, so the tree's
