@@ -436,22 +436,29 @@ clock pins and the tiles' registers are clocked together.
    * - Register tree
      - the top's registers and its 46 clock gates
      - the tree builder's H-tree over clusters of at most 10 sinks within
-       80 um, built with the SRAM and tile clock pins held off the net and
-       ``reg_clk`` left out; the clock gates are resized to ``sdlclkp_4``
-       first
+       80 um, with a buffer at least every 250 um, built with the SRAM and
+       tile clock pins held off the net and ``reg_clk`` left out; the clock
+       gates are resized to ``sdlclkp_4`` first. Registers left on a net
+       that also feeds clock buffers, or on a net that reaches over 300 um
+       with its driver, are split into clusters of at most 150 um, each
+       behind its own ``clkbuf_8``
    * - SRAM pins
      - ``clk0`` and ``clk1`` of the five SRAMs
-     - each on the nearest leaf net of the ungated register tree
+     - each on a ``clkbuf_8`` of its own beside the pin, fed in parallel
+       with the nearest leaf buffer of the ungated register tree
    * - Tile branch
      - the four tiles' ``clk`` pins
-     - a ``clkbuf_16`` in the channel midway between tiles 1 and 2, driving
-       one ``clkbuf_16`` between tiles 0 and 1 and one between tiles 2 and 3,
-       each of which drives two tile pins, so the branch is symmetric
+     - ``clkbuf_16`` buffers from the root through the SRAM gap nearest to
+       it and along the channel to a point between tiles 1 and 2, then to a
+       point between each pair of tiles and on to each tile pin, at most
+       500 um apart, so the branch is symmetric
    * - Balance
      - every group
      - buffers in front of the ungated tree's root, each clock gate and the
        tile branch until each group's mean rising arrival (the tiles with their
-       internal latency) lies within 0.1 ns of the latest group
+       internal latency) lies within 0.1 ns of the latest group, first on the
+       placement estimate and again on the global routes, where each SRAM
+       clock pin is delayed too if it is early
 
 The tree builder's own balancing is not used at the top. With the tiles and
 SRAMs on its macro tree it padded every register path by several
@@ -460,18 +467,17 @@ gate it then delayed by about 4 ns (*Runs*, run record of the top's clock
 tree). ``reg_clk`` is left out while the tree is built and read again with
 the constraints afterwards. Setup is repaired with the slow corner alone and
 hold with the fast corner alone, because with both corners loaded the
-generated clock's latency mixes them. Hold is repaired there to 0.1 ns only.
-After routing, a repair stage extracts the slow corner and repairs slew and
-setup on its parasitics, routes the changed nets again, and then does the
-same for hold (to 0.05 ns) at the fast corner, so that the estimate's error
-at the tree does not have to be covered by margin. Extraction runs in
-sessions of its own, because the extractor reorders the database's wires
-into paths that the detailed router refuses.
+generated clock's latency mixes them.
 
-The registers are spread thinly along the strip. Without clusters, the
-H-tree's leaf nets ran up to 1.4 mm at global route and 483 of 2,169 clock
-pins saw more than 0.15 ns of slew at ss_100C_1v60; with them, 61 did
-(*Runs*, run record of the top's routing estimate).
+The router lays most clock wire on met1 and met2, whatever the clock layer
+range asks, so the tree's estimate uses the routed top's measured 0.75 ohm
+and 0.16 fF per um instead of met3's figures. Even so, long clock nets come
+out slower once routed than estimated, so the tree is balanced again on the
+global routes, at ss, before hold is repaired there at ff with a 0.1 ns
+margin. After detailed routing, the repair stage extracts each corner with
+the sign-off's rules, repairs slew and setup at ss and then hold at ff in
+both modes to 0.03 ns, and routes only the nets that it changed (*Runs*,
+run records of the clock estimate and of the routed repair).
 
 Floorplan
 =========

@@ -29,6 +29,10 @@ if {$part ne "detail"} {
   if {[info exists route_clock_balance] && $route_clock_balance} {
     source flow/clock_gates.tcl
     source $clock_tree_steps
+
+    # Legalize once first: insert_buffer legalizes each new buffer and
+    # crashes (signal 8) before the placer has been set up in the session
+    detailed_placement
     balance_clock_tree global_routing
   }
   estimate_parasitics -global_routing
