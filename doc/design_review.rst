@@ -7,10 +7,11 @@ requirements. Each row below gives the failing case that the review worked
 through, its severity, the fix that *RSU Periphery Specification* now carries,
 and the run that covers it. No target was relaxed for any fix.
 
-Bench runs are named by their plusargs (``+test=...``). The last column
-names the test, script or run that covers each case. Their results are in
-the run records and the sign-off reports, and a case whose run has not been
-made yet (the top's routing and drop) says so there.
+Bench runs are named by their plusargs (``+test=...``), own checks by their
+script or make target, and model runs by the names that *Protocol Models*
+gives them. The last column names the test, script or run that covers each
+case. A case that rests on a layout result names the run record that holds
+its figure, and a case that no test covers yet says so in its row.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,10 @@ made yet (the top's routing and drop) says so there.
      - critical
      - The bypass requires an empty SRAM, no read in either read stage and a
        free entry in the upstream FIFO by the registered count.
-     - ``+test=link`` (headers 0 to 3 cycles after the last read), the
-       pipeline model
+     - ``+test=link`` (a header in each cycle from 4 before to 6 after the
+       buffer's last credit), the RTL assertions ``bypass_rule`` and
+       ``no_overflow`` (``make assertions``), the model run
+       ``merge_pipeline``
    * - R2
      - With whole-packet readiness, a 16-word packet into an idle unit leaves
        18 edges after its header against a limit of 3, and a packet of 9 to
@@ -40,8 +43,9 @@ made yet (the top's routing and drop) says so there.
      - Upstream packets are cut-through and count as ready once their
        header heads the FIFO. Tiles keep whole-packet readiness.
      - ``+test=link`` (latency of 2- and 16-word packets through an idle
-       unit),
-       contiguity in the models
+       unit, 512 words held upstream), contiguity in the model runs
+       ``merge_pipeline`` and ``backbone_msgs`` and in the RTL assertion
+       ``packet_contiguous``
    * - R3
      - Credit returns one a cycle from 0. Whenever it reaches 2, a tile's
        2-word packet wins over upstream's 16-word packet, so upstream never
@@ -50,7 +54,7 @@ made yet (the top's routing and drop) says so there.
      - The token moves to the next ready source and stays there until
        credit covers its packet.
      - ``+test=link`` (credit from 0, mixed lengths, bound on the wait),
-       the models
+       the model run ``backbone_msgs`` (bounded wait for the token)
    * - R4
      - At full rate the credit count never strays more than 16 from 512,
        and the source does not set its two upper bits together. Cells fed by
@@ -59,7 +63,8 @@ made yet (the top's routing and drop) says so there.
      - serious
      - All pairs are scrambled (S5), and the enable pair is XORed with the
        phase.
-     - ``scripts/checker_codes``, code count in ``+test=workload``
+     - ``scripts/checker_codes`` (code inputs of every cell counted over
+       ``+test=workload``)
    * - R5
      - Synthesis merges copy B with copy A when both come from the same
        logic. The checker then compares a register with itself, while
@@ -68,8 +73,10 @@ made yet (the top's routing and drop) says so there.
      - Each copy is a kept instance that computes its own next state and
        registers its own credit input. The enable rails are two separately
        written bits.
-     - the synthesis stage, which fails unless both copies keep at least
-       18 registers each, and ``+test=checker`` in the gate-level runs
+     - the synthesis stage, which fails unless both ``rsu_token_state``
+       instances keep at least 18 flip-flops each, and ``+test=checker`` in
+       sign-off's gate-level runs (``gatesim``, r11), which shows the
+       injected noncode on the netlists
    * - R6
      - A unit reset alone, while its east neighbour holds 300 of its words,
        reloads 512 credits and overruns the neighbour. Words it drops on its
@@ -78,7 +85,7 @@ made yet (the top's routing and drop) says so there.
      - ``rst_n`` resets the whole segment and ends at the same edge in all
        units.
      - *Integration Notes*, ``+test=resets`` with the neighbour models reset
-       together
+       together, the model variant ``backbone_msgs-reset-alone``
    * - R7
      - ``dc_ready`` rises in the first cycle out of a core reset, while UNIT
        still holds its reset value, so early hits carry that value. A
@@ -97,8 +104,9 @@ made yet (the top's routing and drop) says so there.
      - serious
      - The elastic buffer stays in R0, at least 30 um of rows from the west
        edge. The merge column lies east of packet buffer 3.
-     - floorplan check in CI (macro orientation, pin sides, rows next to the
-       end macros)
+     - floorplan check in CI (elastic buffer in R0, packet buffers in MX,
+       at least 30 um of rows west of the elastic buffer). No check yet
+       holds the merge column east of packet buffer 3.
    * - R9
      - The prefetch FIFOs (about 57,000 um2) and 115 to 185 long horizontal
        nets did not fit a 100 um south strip with about 236 horizontal
@@ -106,9 +114,10 @@ made yet (the top's routing and drop) says so there.
      - serious
      - The merge has its own east column, the strip is at least 150 um tall
        and the upstream crossing uses the channel.
-     - global-route overflow of 0 at the top's placement and routing
-       (run records r07 and r09), after the channel grew to 85 um and the
-       register block was fenced at the middle SRAM gap
+     - global-route overflow of 0 at the top's placement in r07, after the
+       channel grew to 85 um and the register block was fenced at the
+       middle SRAM gap, and at its routing in r11, with no violation left
+       by detailed routing
    * - R10
      - An 880 by 340 um tile at 50% allows 149,600 um2, of which the 2,304
        FIFO bits as scan flip-flops take 60,000 to 84,000 um2, and only 43 um
@@ -116,7 +125,8 @@ made yet (the top's routing and drop) says so there.
      - serious
      - Trial synthesis at 50% fixes the tile height, and the die height
        (about 1,050 um) follows.
-     - utilization in the floorplan check in CI, trial synthesis run record
+     - tile utilization in the floorplan check in CI, trial synthesis in
+       r01
    * - S1
      - A hit was stamped with the BC current when its FIFO took it. A
        readout that stalls on a full FIFO across a crossing boundary gets its
@@ -124,7 +134,8 @@ made yet (the top's routing and drop) says so there.
      - serious
      - Each column loads the BC when a readout starts, and all hits of the
        readout carry it.
-     - ``+test=config`` (stalls across crossing boundaries)
+     - ``+test=config`` (a readout held by ``dc_ready`` across crossing
+       boundaries), the BC check of every hit in every run
    * - S2
      - The drop analysis fed the unit at its west and east met5 joins, taking
        the neighbours' rails as ideal supplies. In a segment each neighbour
@@ -133,8 +144,9 @@ made yet (the top's routing and drop) says so there.
      - serious
      - Each unit has its own supply entries along the south edge, and the
        analysis feeds it there. The joins carry no current by symmetry.
-     - sign-off drop analysis at the top with south-edge sources, floorplan
-       check in CI (supply pin side)
+     - sign-off drop analysis at the top with south-edge sources (r11:
+       1.99% on VDD, 1.97% on VSS), ``scripts/ir_sum`` for both levels
+       together (r11: 2.00%)
    * - S3
      - The late change said only that the token passes after a tile inserts
        16 words. Passed on in ring order with every tile saturated, upstream
@@ -144,8 +156,8 @@ made yet (the top's routing and drop) says so there.
      - After each tile's turn the token returns to upstream, which sends until
        it has matched that turn's words or has no packet ready. The frozen
        design keeps exhaustive service.
-     - the late change's ``+test=saturation`` (upstream share) and the
-       ECO's sign-off
+     - ``+test=saturation`` of the patched design (upstream share at least
+       500 permille). The ECO has no sign-off configuration yet.
    * - S4
      - An AXI access was taken, and a core reset alone then reset the register
        block. The access was dropped, and the master waits for ever for a
@@ -163,7 +175,9 @@ made yet (the top's routing and drop) says so there.
      - Both rails of each pair are XORed with a bit of a free-running
        scramble register, so that the two inputs of each cell carry
        linearly independent combinations.
-     - ``scripts/checker_codes``, ``+test=checker``
+     - ``scripts/checker_codes`` and ``+test=checker``. No test yet counts
+       the code inputs with the link idle, since the count runs over the
+       whole workload.
    * - P1
      - During a core reset the phase register is held at 1, so the register
        clock runs at the core rate of 12.5 ns. The AXI port budgets of
@@ -183,8 +197,9 @@ made yet (the top's routing and drop) says so there.
        only the 16-word limit of the late change bounds that wait.
      - known limitation of the frozen design
      - The late change (S3, L1 to L7).
-     - the late change's ``+test=saturation`` and ``+test=backlog``, and
-       its Murphi model run (*Protocol Models*)
+     - ``+test=saturation`` and ``+test=backlog`` of the patched design,
+       the model variant ``backbone_msgs-exhaustive-wait`` (wait unbounded)
+       and the model run ``backbone_msgs-late-wait`` (wait bounded)
 
 Second review
 =============
@@ -215,9 +230,16 @@ saturation with mixed packet sizes, credit stalls during upstream's answer,
 resets in mid-turn, the turn count at its limit, the units east of this one
 and the duplicated state, with small word-level and segment-level models of
 the rule. Cases L1 to L7 below came out of it, and *RSU Periphery
-Specification* (Late change) now carries each fix. The tests named are the
-late change's bench runs and the late-change run of the Murphi model
-(*Protocol Models*), both applied to the frozen tree as the ECO's patch.
+Specification* (Late change) now carries each fix.
+
+The tests named for L1 to L7, S3 and M1 are those of the patched design,
+which the late change's patch in ``eco/`` makes from the frozen tree. It adds
+the bench runs ``+test=saturation``, ``+test=backlog`` and
+``+test=turn_resets`` and the check of every packet start against the turn
+rule, and it adds the model runs ``backbone_msgs-late`` and
+``backbone_msgs-late-wait`` with their broken variants (*Protocol Models*,
+Late change). The ECO is not built yet, so you run them on a copy of the
+tree with the patch applied (``patch -p1``).
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +260,8 @@ late change's bench runs and the late-change run of the Murphi model
      - serious
      - The count stops at 31. A tile at 16 or more passes the token at the
        first packet end at which another source has a packet ready.
-     - ``+test=backlog`` (tile 0 alone, turns over 31 words), the late-change
-       model (count never wraps)
+     - ``+test=backlog`` (tile 0 alone, turns over 31 words), the model run
+       ``backbone_msgs-late`` (``turn count wraps``)
    * - L2
      - Tile 0's turn is 31 words and upstream sends 15-word packets, so its
        answer must be 45 words. One 5-bit up-count for both turns wraps
@@ -249,7 +271,8 @@ late change's bench runs and the late-change run of the Murphi model
        word of the answer. The answer ends at the first upstream packet end
        with the count at 0, so no count exceeds 31.
      - ``+test=saturation``, ``+test=backlog`` (order of every packet
-       start against the rule), the late-change model
+       start against the rule), the model run ``backbone_msgs-late``
+       (``answer shorter than the tile turn``)
    * - L3
      - The tiles are empty and upstream has a backlog, so upstream keeps the
        token "while it has packets ready". Tile 2 commits a packet and waits
@@ -259,7 +282,8 @@ late change's bench runs and the late-change run of the Murphi model
      - Upstream outside an answer passes the token at every packet end at
        which a tile has a packet ready.
      - ``+test=backlog`` (every tile sends while upstream always has a
-       packet ready), the late-change model (bounded wait for every source)
+       packet ready), the model run ``backbone_msgs-late-wait`` (bounded
+       wait in words for every source)
    * - L4
      - Tile 0 sends one 2-word packet and nothing is ready for seven cycles.
        Then tile 0 and upstream become ready together. One reading ends the
@@ -268,7 +292,9 @@ late change's bench runs and the late-change run of the Murphi model
      - minor
      - A tile's turn ends at any packet end at which the tile has no packet
        ready, and the answer follows even while nothing is ready.
-     - the bench's order check at every packet start (all runs)
+     - the model run ``backbone_msgs-late`` (``answer shorter than the
+       tile turn``). No bench test yet, because the order check accepts
+       either source after the idle cycles.
    * - L5
      - The new bits have no reset values. After a reset in tile 2's turn
        with every tile ready, tile 0 or tile 1 goes first depending on the
@@ -277,7 +303,9 @@ late change's bench runs and the late-change run of the Murphi model
      - minor
      - A core reset loads both copies with upstream as holder, the answer
        bit set, count 0 and tile 3 as served last.
-     - ``+test=turn_resets`` (reset alone in a tile's turn and in an answer)
+     - ``+test=turn_resets`` (reset alone in a tile's turn and in an
+       answer, tile 0 served first after it, ``check_rail`` in every
+       cycle)
    * - L6
      - The shares hold over whole rounds, but a fixed window of 4,000
        cycles with 16-word packets reads 124 for the smallest tile, and
@@ -296,4 +324,4 @@ late change's bench runs and the late-change run of the Murphi model
      - known limitation
      - No tile is locked out and the requirement's share for upstream is
        met. The specification states the per-unit shares as a limitation.
-     - a twelve-unit model of the rule outside the bench (review only)
+     - no test. No run measures the shares of the units in a segment.
