@@ -78,14 +78,23 @@ endif
 include scripts/checks.mk
 
 # Four-state check of the control outputs after reset, and the count of
-# code inputs that each checker cell sees in the workload
-.PHONY: xcheck checker-codes assertions assertions-fault
+# code inputs that each checker cell sees in the workload, and in its first
+# 20 cycles out of reset while the link is idle
+.PHONY: xcheck checker-codes checker-codes-idle checker-codes-idle-fault assertions assertions-fault
 xcheck:
 	scripts/xcheck/run.sh
 checker-codes:
 	scripts/checker_codes/run.sh
 
 # Internal invariants of the RTL, bound into the bench's runs
+checker-codes-idle:
+	scripts/checker_codes/run.sh +code_count_cycles=20
+checker-codes-idle-fault:
+	mkdir -p build/checker_codes
+	if scripts/checker_codes/run.sh +code_count_cycles=1 > build/checker_codes/idle_fault.log 2>&1; then \
+	  echo "checker_codes: a count of one cycle passed"; exit 1; fi
+	grep -m 3 'never saw' build/checker_codes/idle_fault.log
+
 assertions:
 	scripts/assertions/run.sh
 assertions-fault:

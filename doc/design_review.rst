@@ -175,9 +175,10 @@ its figure, and a case that no test covers yet says so in its row.
      - Both rails of each pair are XORed with a bit of a free-running
        scramble register, so that the two inputs of each cell carry
        linearly independent combinations.
-     - ``scripts/checker_codes`` and ``+test=checker``. No test yet counts
-       the code inputs with the link idle, since the count runs over the
-       whole workload.
+     - ``scripts/checker_codes`` and ``+test=checker``. ``make
+       checker-codes-idle`` counts the code inputs over the first 20 cycles
+       out of core reset only, and all 18 cells see all four.
+       ``make checker-codes-idle-fault`` counts a single cycle and fails.
    * - P1
      - During a core reset the phase register is held at 1, so the register
        clock runs at the core rate of 12.5 ns. The AXI port budgets of

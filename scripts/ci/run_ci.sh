@@ -56,6 +56,7 @@ signoff_step early-top signoff/rsu_top.toml --early build/rsu_top/3_place.odb --
 step xcheck make xcheck
 step assertions make assertions
 step checker-codes make checker-codes
+step checker-codes-idle make checker-codes-idle
 step scan-shift make scan-shift NUM_THREADS="$threads"
 
 echo
