@@ -417,13 +417,22 @@ proc balance_clock_tree {{parasitics placement}} {
     set latest [tcl::mathfunc::max {*}[lmap key [array names mean] {
       expr {$key in $followers ? 0 : $mean($key)}
     }]]
+
+    # Hold the first pass's latest group as the target. A chain of buffers
+    # delays more than its estimate on routed wires, so a group can pass
+    # the target, and chasing each new latest group ran the tree 1.4 ns
+    # later in four passes (r16). Rounding down leaves the rest to the
+    # next pass.
+    if {$pass == 1} {
+      set target $latest
+    }
     set delayed 0
     if {$parasitics eq "global_routing"} {
       global_route -start_incremental -allow_congestion
     }
     foreach key [array names members] {
-      set count [expr {int(($latest - $mean($key)) / $clock_delay_step + 0.5)}]
-      if {$latest - $mean($key) < $clock_balance_threshold || $count == 0} {
+      set count [expr {int(($target - $mean($key)) / $clock_delay_step + 0.25)}]
+      if {$target - $mean($key) < $clock_balance_threshold || $count <= 0} {
         continue
       }
       # Chain the buffers, each in front of the last. The tool may append a
@@ -443,8 +452,8 @@ proc balance_clock_tree {{parasitics placement}} {
       detailed_placement
       global_route -end_incremental -allow_congestion
     }
-    puts [format "balance: pass %d on %s, ungated %.3f ns, tiles %.3f ns, latest %.3f ns, %d groups delayed" \
-      $pass [string map {_ " "} $parasitics] $mean(ungated) $mean(tiles) $latest $delayed]
+    puts [format "balance: pass %d on %s, ungated %.3f ns, tiles %.3f ns, latest %.3f ns, target %.3f ns, %d groups delayed" \
+      $pass [string map {_ " "} $parasitics] $mean(ungated) $mean(tiles) $latest $target $delayed]
     if {$delayed == 0} {
       break
     }

@@ -46,7 +46,10 @@ if {$part ne "detail"} {
   }
   detailed_placement
   check_placement
-  global_route -end_incremental
+
+  # The detailed part routes globally again from scratch, so congestion
+  # left here only blurs this part's estimate
+  global_route -end_incremental {*}[expr {$part eq "global" ? "-allow_congestion" : ""}]
   global_connect
 }
 if {$part eq "global"} {
