@@ -50,6 +50,9 @@ if {$part ne "detail"} {
   # The detailed part routes globally again from scratch, so congestion
   # left here only blurs this part's estimate
   global_route -end_incremental {*}[expr {$part eq "global" ? "-allow_congestion" : ""}]
+  if {$part eq "global" && [info exists route_global_again] && $route_global_again} {
+    global_route {*}$global_route_options
+  }
   global_connect
 }
 if {$part eq "global"} {
@@ -59,21 +62,42 @@ if {$part eq "global"} {
   exit
 }
 
-# Protect gates on long nets with diodes
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
-global_connect
+# Route the repairs incrementally and then every net again from scratch,
+# with the antenna diodes last. Incremental routes of a few hundred
+# repaired nets ended congested on the top where a full route of the
+# same cells had no overflow (r16).
+if {[info exists route_global_again] && $route_global_again} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {$part eq "detail"} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_report_file $results/5_route_congestion_final.rpt {*}$global_route_options
+  puts "route: global routing again after [expr {[clock seconds] - $start}] s"
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
+  detailed_placement
+  global_connect
+} else {
 
-# Repair the slew that the diodes cost, and setup after a hold session,
-# rerouting what moved
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-if {$part eq "detail"} {
-  repair_timing -setup -setup_margin $setup_margin
+  # Protect gates on long nets with diodes
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
+  global_connect
+
+  # Repair the slew that the diodes cost, and setup after a hold session,
+  # rerouting what moved
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {$part eq "detail"} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  detailed_placement
+  global_route -end_incremental
+  global_connect
 }
-detailed_placement
-global_route -end_incremental
-global_connect
 estimate_parasitics -global_routing
 report_stage route 5_global_route
 

@@ -18,3 +18,7 @@ foreach left [lrange $tile_boxes 0 end-1] right [lrange $tile_boxes 1 end] {
     set_global_routing_region_adjustment $gap -layer $layer -adjustment 1.0
   }
 }
+
+# Route every net again after the repairs of each part, because their
+# incremental routes end congested here
+set route_global_again 1
