@@ -347,7 +347,7 @@ proc mean_clock_arrival {pins} {
 # The tree builder's own balancing is off, because across this strip it
 # padded every path by several nanoseconds.
 proc balance_clock_tree {{parasitics placement}} {
-  global clock_delay_buffer clock_delay_step clock_balance_threshold tile_master sram
+  global clock_delay_buffer clock_delay_step clock_balance_threshold tile_master sram global_route_options
   set block [ord::get_db_block]
   set insertion [tile_insertion_delay]
 
@@ -407,7 +407,7 @@ proc balance_clock_tree {{parasitics placement}} {
   }
 
   set inserted 0
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  for {set pass 1} {$pass <= 5} {incr pass} {
     estimate_parasitics -$parasitics
     sta::worst_slack -max
     foreach key [array names members] {
@@ -427,14 +427,23 @@ proc balance_clock_tree {{parasitics placement}} {
       set target $latest
     }
     set delayed 0
-    if {$parasitics eq "global_routing"} {
-      global_route -start_incremental -allow_congestion
-    }
+
+    # An SRAM's buffer hangs on a leaf of the register tree, so it moves
+    # with the ungated registers. Delay the SRAMs only in a pass that
+    # delays nothing else, or they get both delays (0.46 ns late in r16).
+    set early {}
     foreach key [array names members] {
       set count [expr {int(($target - $mean($key)) / $clock_delay_step + 0.25)}]
-      if {$target - $mean($key) < $clock_balance_threshold || $count <= 0} {
-        continue
+      if {$target - $mean($key) >= $clock_balance_threshold && $count > 0} {
+        lappend early $key
       }
+    }
+    set leaders [lmap key $early {expr {$key in $followers ? [continue] : $key}}]
+    if {[llength $leaders] > 0} {
+      set early $leaders
+    }
+    foreach key $early {
+      set count [expr {int(($target - $mean($key)) / $clock_delay_step + 0.25)}]
       # Chain the buffers, each in front of the last. The tool may append a
       # number to the name that it is given, so the new buffer is found as
       # the driver of the group's head.
@@ -448,9 +457,12 @@ proc balance_clock_tree {{parasitics placement}} {
       }
       incr delayed
     }
-    if {$parasitics eq "global_routing"} {
+
+    # Route every net again, because incremental routes of the new buffers
+    # ended congested and their detours skewed the next pass (r16)
+    if {$parasitics eq "global_routing" && $delayed > 0} {
       detailed_placement
-      global_route -end_incremental -allow_congestion
+      global_route {*}$global_route_options
     }
     puts [format "balance: pass %d on %s, ungated %.3f ns, tiles %.3f ns, latest %.3f ns, target %.3f ns, %d groups delayed" \
       $pass [string map {_ " "} $parasitics] $mean(ungated) $mean(tiles) $latest $target $delayed]

@@ -156,6 +156,10 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 if {$stage_roles eq "slow"} {
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
   repair_timing -setup -setup_margin $routed_setup_margin
+
+  # Hold at ss too, where an SRAM's clock that arrives late costs more
+  # than at ff
+  repair_timing -hold -hold_margin $routed_hold_margin
 } else {
   repair_timing -hold -hold_margin $routed_hold_margin
 

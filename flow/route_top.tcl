@@ -22,3 +22,8 @@ foreach left [lrange $tile_boxes 0 end-1] right [lrange $tile_boxes 1 end] {
 # Route every net again after the repairs of each part, because their
 # incremental routes end congested here
 set route_global_again 1
+
+# Repair hold at ss in the global part as well. Tile outputs into the SRAMs'
+# data inputs read -0.888 ns at ss on the routed top where the fast corner
+# alone had been repaired (r16).
+set route_hold_repair 1
