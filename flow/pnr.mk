@@ -70,15 +70,21 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call extract_corner,$(corner))))
 
 # Repair of the top's slew, setup and hold on the routed and extracted
-# database: slew and setup at the slow corner, then hold at the fast one.
-# Each session routes only the nets that it changed.
+# database: slew, setup and hold at the slow corner, then hold at the fast
+# one. Each session routes only the nets that it changed. The slow session
+# runs twice, because the nets that it adds are timed without wires until
+# they are routed: on r17 its hold buffers and diodes left 176 slew misses
+# once routed, against 52 estimated.
 build/rsu_top/6_repair.inputs: SETTINGS = $(OPENROAD_VERSION)
-build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl flow/extract.tcl $(call stage_scripts,rsu_top)
+build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl flow/extract.tcl flow/pnr.mk $(call stage_scripts,rsu_top)
 build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_ss_100C_1v60.spef
 	$(call run_stage,rsu_top,repair,6_repair_setup,STAGE_ROLES=slow STAGE_INPUT=5_route STAGE_OUTPUT=6_repair_setup)
-	$(call run_stage,rsu_top,extract,6_repair_setup_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
-	  ODB=build/rsu_top/6_repair_setup.odb SPEF=build/rsu_top/6_repair_setup_ff_n40C_1v95.spef)
-	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=6_repair_setup STAGE_OUTPUT=6_repair)
+	$(call run_stage,rsu_top,extract,6_repair_setup_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+	  ODB=build/rsu_top/6_repair_setup.odb SPEF=build/rsu_top/6_repair_setup_ss_100C_1v60.spef)
+	$(call run_stage,rsu_top,repair,6_repair_slow,STAGE_ROLES=slow STAGE_INPUT=6_repair_setup STAGE_OUTPUT=6_repair_slow)
+	$(call run_stage,rsu_top,extract,6_repair_slow_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
+	  ODB=build/rsu_top/6_repair_slow.odb SPEF=build/rsu_top/6_repair_slow_ff_n40C_1v95.spef)
+	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=6_repair_slow STAGE_OUTPUT=6_repair)
 
 # Timing of a routed top in every mode and corner, one session each, as
 # sign-off times it (make timing-6_repair, timing-final)

@@ -201,3 +201,53 @@ beside this file give the cause and the fix.
      - 432 (router)
      - \-
      - r11_top_signoff
+   * - repair-top-2
+     - top
+     - repair on r11's routed top with sign-off's timing
+     - +0.151
+     - 0
+     - +0.030
+     - \-
+     - 0
+     - \-
+     - r12_routed_repair
+   * - route-5
+     - tile
+     - GDS and sign-off on a new machine (SIGNOFF PASS)
+     - +0.654
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 198,572
+     - r16_top_route
+   * - route-top-5
+     - top
+     - global route, clock balance ran away (failed)
+     - \-
+     - \-
+     - \-
+     - GRT-0116
+     - \-
+     - \-
+     - r16_top_route
+   * - route-top-6
+     - top
+     - detailed part's incremental route (failed)
+     - -1.205 (global route)
+     - -8.9
+     - \-
+     - GRT-0116
+     - \-
+     - \-
+     - r16_top_route
+   * - route-top-7
+     - top
+     - routed and repaired, extracted at ss
+     - -2.337
+     - \-
+     - -0.890 (ss)
+     - 0
+     - 0
+     - 2,949,519 (macros included, global route)
+     - r16_top_route
