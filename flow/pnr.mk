@@ -74,7 +74,9 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call extract_corner,$(corner))))
 # one. Each session routes only the nets that it changed. The slow session
 # runs twice, because the nets that it adds are timed without wires until
 # they are routed: on r17 its hold buffers and diodes left 176 slew misses
-# once routed, against 52 estimated.
+# once routed, against 52 estimated. The last session repairs hold at ff
+# in the shift mode, whose port references differ (r17: -0.047 ns from
+# s_axi_wstrb).
 build/rsu_top/6_repair.inputs: SETTINGS = $(OPENROAD_VERSION)
 build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl flow/extract.tcl flow/pnr.mk $(call stage_scripts,rsu_top)
 build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_ss_100C_1v60.spef
@@ -84,7 +86,10 @@ build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_
 	$(call run_stage,rsu_top,repair,6_repair_slow,STAGE_ROLES=slow STAGE_INPUT=6_repair_setup STAGE_OUTPUT=6_repair_slow)
 	$(call run_stage,rsu_top,extract,6_repair_slow_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
 	  ODB=build/rsu_top/6_repair_slow.odb SPEF=build/rsu_top/6_repair_slow_ff_n40C_1v95.spef)
-	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=6_repair_slow STAGE_OUTPUT=6_repair)
+	$(call run_stage,rsu_top,repair,6_repair_fast,STAGE_ROLES=fast STAGE_INPUT=6_repair_slow STAGE_OUTPUT=6_repair_fast)
+	$(call run_stage,rsu_top,extract,6_repair_fast_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
+	  ODB=build/rsu_top/6_repair_fast.odb SPEF=build/rsu_top/6_repair_fast_ff_n40C_1v95.spef)
+	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=fast REPAIR_MODE=shift STAGE_INPUT=6_repair_fast STAGE_OUTPUT=6_repair)
 
 # Timing of a routed top in every mode and corner, one session each, as
 # sign-off times it (make timing-6_repair, timing-final)

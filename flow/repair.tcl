@@ -6,6 +6,13 @@
 # sign-off, one corner at a time, read -1.053 ns.
 set stage_roles $::env(STAGE_ROLES)
 source flow/common.tcl
+
+# Time the shift mode's constraints when asked. There the register port's
+# inputs count from the mean arrival of clk, and the port registers sit
+# behind the register clock gate, so hold differs from the func mode's.
+if {[info exists ::env(REPAIR_MODE)] && $::env(REPAIR_MODE) eq "shift"} {
+  set flow_sdc $sdc_shift
+}
 set_thread_count $threads
 set ::clock_tree_built 1
 set stage_input $::env(STAGE_INPUT)
