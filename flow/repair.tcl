@@ -139,6 +139,75 @@ proc move_off_macros {insts} {
 
 report_repair "before repair"
 
+# Move each cell that stands on a row segment without a tap cell down to
+# the nearest row whose segment there has one. The floorplan leaves such
+# segments at the foot of the gaps between tiles, inside the tiles' halo,
+# and the placer put a buffer in one (r17).
+proc move_off_tapless_rows {} {
+  global block tap_cell
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+      set box [$inst getBBox]
+      dict lappend taps [$box yMin] [$box xMin]
+    }
+  }
+  set tapped {}
+  set tapless {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set has_tap 0
+    if {[dict exists $taps [$box yMin]]} {
+      foreach x [dict get $taps [$box yMin]] {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+          set has_tap 1
+          break
+        }
+      }
+    }
+    dict lappend [expr {$has_tap ? "tapped" : "tapless"}] [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$master getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y [$box yMin]
+    if {![dict exists $tapless $y]} {
+      continue
+    }
+    set inside 0
+    foreach segment [dict get $tapless $y] {
+      if {[$box xMin] >= [lindex $segment 0] && [$box xMax] <= [lindex $segment 1]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    foreach target [lsort -integer -decreasing [dict keys $tapped]] {
+      if {$target >= $y} {
+        continue
+      }
+      set found ""
+      foreach segment [dict get $tapped $target] {
+        if {[$box xMin] >= [lindex $segment 0] && [$box xMax] <= [lindex $segment 1]} {
+          set found $segment
+        }
+      }
+      if {$found ne ""} {
+        $inst setOrient [lindex $found 2]
+        $inst setLocation [$box xMin] $target
+        lappend moved $inst
+        break
+      }
+    }
+  }
+  return $moved
+}
+
 # Note each instance's place and each net's pins, to find what the repair
 # touches
 foreach inst [$block getInsts] {
@@ -198,6 +267,10 @@ foreach inst [$block getInsts] {
 }
 set moved_off [move_off_macros [dict values $changed]]
 puts "repair: $moved_off new cells moved off macros"
+foreach inst [move_off_tapless_rows] {
+  dict set changed [$inst getName] $inst
+  puts "repair: [$inst getName] moved off a row segment without a tap cell"
+}
 
 # Legalize only the new and resized cells, in room cleared beside them.
 # Where a dense row leaves too little, clear a wider window and try again.
