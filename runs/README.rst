@@ -204,14 +204,14 @@ beside this file give the cause and the fix.
    * - repair-top-2
      - top
      - repair on r11's routed top with sign-off's timing
-     - +0.151
+     - +0.152 (moved 1.6 ps at most)
      - 0
      - +0.030
      - \-
      - 0
      - \-
      - r12_routed_repair
-   * - route-5
+   * - route-6
      - tile
      - GDS and sign-off on a new machine (SIGNOFF PASS)
      - +0.654

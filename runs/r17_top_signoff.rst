@@ -1,0 +1,85 @@
+Top sign-off after the clean balance, and the routed repair
+============================================================
+
+Runs: r17 built the top from its placement at commit d05c8cb (4 threads),
+with the tile of r16a. ``signoff run -j 6 signoff/rsu_top.toml`` ran on
+its final database, with the tile's sign-off of r16a beside it. r19 reran
+the routed repair and the finish stage of r17's routed database at commit
+833fba9.
+
+The route of r17
+----------------
+
+With each balance pass routed from scratch, the route's global part read
+setup +0.027 ns after its repairs, and the hold session at ff went from
+-0.012 to +0.064 ns. The detailed part's global route had no overflow,
+and the router converged to no violations (27 minutes, then 22 for the
+antenna rounds). Extracted, the routed database read setup -0.988 ns at
+ss, on the reset's path from ``core_reset_n_q`` through the elastic
+buffer's write select into merge FIFO 0, and hold -0.779 ns at ss from the
+tiles into packet buffers 1 and 2's SRAM data inputs. The SRAMs now
+arrive with the registers, so these hold misses are the tiles' own
+earlier launch, which the ss hold repair then fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database (ss, func)
+     - Setup (ns)
+     - Hold (ns)
+     - Slew misses
+   * - routed (r16c)
+     - -2.579
+     - -0.888
+     - 121
+   * - routed (r17)
+     - -0.988
+     - -0.779
+     - 98
+   * - after the slow repair session (r17)
+     - -0.295
+     - +0.040
+     - 176
+   * - final (r17)
+     - -0.295
+     - +0.172
+     - 179
+
+Sign-off of r17
+---------------
+
+::
+
+   SIGNOFF FAIL rsu_top (not signed off): 17 passed; failed: gatesim, equiv,
+   rtl, structure, crossings, placement, power, ir, parasitics; open: slack,
+   clocks, electrical, record
+
+Most failures had one cause. The final netlist did not read back::
+
+   ERROR: Cannot add cell `\tile_clock_0_0' because a signal with the same name was already created
+
+The tree's tile branch names each buffer's output net after the buffer,
+and a Verilog module keeps nets and instances in one name space. The
+same 11 nets were the ones that ``parasitics`` found without parasitics.
+The finish stage now renames such nets (commit 894bf30).
+
+The clock-pin slew at tt passed (126 ps against 150 ps, 0 of 2,123 pins
+over), and so did DRC, LVS, antennas, routing, the grid, the macros and
+the port skew of the register clock. The remaining misses:
+
+* ``placement``: one buffer (``place11780``) on a 25.8 um row segment at
+  the foot of the gap between tiles 0 and 1, inside the tiles' 2 um halo,
+  where tapcell put no tap. The repair stage now moves cells off such
+  segments (commit 833fba9). The floorplan should not leave them.
+* ``slack``: setup -0.295 ns at ss from ``u_pkt_buffer2/data_valid_q``
+  to ``scan_out[19]``, and hold -0.047 ns at ff in the shift mode from
+  ``s_axi_wstrb[1]`` into the register port (3 endpoints). The repair
+  stage now ends with a hold session in the shift mode (commit a3228a2).
+* ``clocks``: port skew at ss, ``u_pkt_buffer2/data_valid_q`` at 6.355 ns
+  against a mean of 5.788 ns (0.567 ns, limit 0.5 ns). The register's
+  leaf hangs on ``clkbuf_3_7_1_clk_regs``, which drives 437 fF at 0.66 ns
+  of slew. The same late clock costs the scan_out[19] path its setup.
+* ``electrical``: 179 pins over 0.75 ns at ss and 6 at tt, worst 1.323 ns.
+  The slow repair session estimated 52 before its hold buffers and diodes
+  were routed. The repair stage now runs its slow session twice (commit
+  214a2b7).

@@ -105,11 +105,14 @@ simulation, and ends with a line `N passed, N failed`.
 |---|---|
 | `make synth` | synthesis of both levels (`build/<level>/synth.v`) |
 | `make place`, `make cts`, `make route`, `make finish` | layout stages, each from the previous stage's database |
+| `make repair` | incremental repair of the routed top on its extracted parasitics: slew, setup and hold at ss, then hold at ff, rerouting only the changed nets |
+| `make timing-STAGE` | the routed top's timing (for example `timing-final`) in every mode and corner, one session each, as sign-off times it |
 | `make views` | the tile's LEF and Liberty for the top |
 | `make handoff` | hand-off views of the tile, the top and the ECO top in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC, tile port budgets) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 | `make checks` | own checks: scan shift, flat timing, port-register skew, IR sum |
-| `make xcheck`, `make checker-codes` | four-state control outputs after reset; code inputs of every checker cell |
+| `make xcheck`, `make checker-codes`, `make checker-codes-idle` | four-state control outputs after reset; code inputs of every checker cell over the workload, and over its first 20 cycles out of reset |
+| `make checks-fault`, `make checker-codes-idle-fault`, `make assertions-fault` | each own check run once on a broken input, where it must fail |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 A stage reruns when the content of its inputs changes. Point `build/` at a
