@@ -139,10 +139,11 @@ proc move_off_macros {insts} {
 
 report_repair "before repair"
 
-# Move each cell that stands on a row segment without a tap cell down to
-# the nearest row whose segment there has one. The floorplan leaves such
-# segments at the foot of the gaps between tiles, inside the tiles' halo,
-# and the placer put a buffer in one (r17).
+# Remove each row segment without a tap cell, with the fillers on it, and
+# move each other cell on it down to the nearest row whose segment there
+# has a tap. The floorplan leaves such segments at the foot of the gaps
+# between tiles, inside the tiles' halo, and the placer put a buffer in one
+# (r17). With the segment gone, the legalizer can't put the cell back.
 proc move_off_tapless_rows {} {
   global block tap_cell
   set taps {}
@@ -154,6 +155,7 @@ proc move_off_tapless_rows {} {
   }
   set tapped {}
   set tapless {}
+  set empty_rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     set has_tap 0
@@ -166,11 +168,15 @@ proc move_off_tapless_rows {} {
       }
     }
     dict lappend [expr {$has_tap ? "tapped" : "tapless"}] [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    if {!$has_tap} {
+      lappend empty_rows $row
+    }
   }
   set moved {}
+  set fillers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$master getType] ne "CORE"} {
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
     set box [$inst getBBox]
@@ -185,6 +191,11 @@ proc move_off_tapless_rows {} {
       }
     }
     if {!$inside} {
+      continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+      odb::dbInst_destroy $inst
+      incr fillers
       continue
     }
     foreach target [lsort -integer -decreasing [dict keys $tapped]] {
@@ -205,6 +216,10 @@ proc move_off_tapless_rows {} {
       }
     }
   }
+  foreach row $empty_rows {
+    odb::dbRow_destroy $row
+  }
+  puts "repair: [llength $empty_rows] row segments without a tap cell removed with $fillers fillers"
   return $moved
 }
 
