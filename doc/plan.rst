@@ -456,9 +456,11 @@ clock pins and the tiles' registers are clocked together.
      - every group
      - buffers in front of the ungated tree's root, each clock gate and the
        tile branch until each group's mean rising arrival (the tiles with their
-       internal latency) lies within 0.1 ns of the latest group, first on the
-       placement estimate and again on the global routes, where each SRAM
-       clock pin is delayed too if it is early
+       internal latency) lies within 0.1 ns of the latest group of the first
+       pass, first on the placement estimate and again on the global routes.
+       There each SRAM clock pin is delayed too if it is early, in a pass
+       that delays no other group, because its buffer hangs on a leaf of the
+       ungated tree
 
 The tree builder's own balancing is not used at the top. With the tiles and
 SRAMs on its macro tree it padded every register path by several
@@ -473,11 +475,15 @@ The router lays most clock wire on met1 and met2, whatever the clock layer
 range asks, so the tree's estimate uses the routed top's measured 0.75 ohm
 and 0.16 fF per um instead of met3's figures. Even so, long clock nets come
 out slower once routed than estimated, so the tree is balanced again on the
-global routes, at ss, before hold is repaired there at ff with a 0.1 ns
-margin. After detailed routing, the repair stage extracts each corner with
-the sign-off's rules, repairs slew and setup at ss and then hold at ff in
-both modes to 0.03 ns, and routes only the nets that it changed (*Runs*,
-run records of the clock estimate and of the routed repair).
+global routes, at ss, with every net routed again after each pass, before
+hold is repaired there at ss and then at ff with a 0.1 ns margin. Each part
+of the route ends its repairs with a full global route, because incremental
+routes of a few hundred changed nets ended congested. After detailed
+routing, the repair stage extracts each corner with the sign-off's rules,
+repairs slew, setup and hold at ss twice (the second time on the first
+session's routed wires), then hold at ff in the func and the shift mode to
+0.03 ns, and routes only the nets that it changed (*Runs*, run records of
+the clock estimate, the routed repair, and r16 and r17).
 
 Floorplan
 =========
