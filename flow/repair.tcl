@@ -223,6 +223,94 @@ proc move_off_tapless_rows {} {
   return $moved
 }
 
+# Pull each port register that the tree reaches late onto the input net of
+# its clock buffer. Sign-off holds the registers on ports within 0.5 ns of
+# their clock's mean arrival, and on r17 one of them sat behind a cluster
+# buffer on a loaded branch, 0.567 ns late. A port register here is one
+# that reaches a port through buffers alone.
+proc port_registers {} {
+  global block
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets] > 0 && [llength $seen] < 200} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      lappend seen $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output [$iterm isOutputSignal]
+        if {[$bterm getIoType] eq "OUTPUT" ? !$output : $output} {
+          continue
+        }
+        set pin_name [[$iterm getMTerm] getName]
+        if {[$inst findITerm CLK] ne "NULL" && [string match *df* $master] && $pin_name in {D Q}} {
+          dict set registers [$inst getName] [$inst findITerm CLK]
+        } elseif {[regexp {__(buf|clkbuf)_} $master]} {
+          set next [$inst findITerm [expr {[$bterm getIoType] eq "OUTPUT" ? "A" : "X"}]]
+          if {[$next getNet] ne "NULL"} {
+            lappend nets [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+proc pull_in_late_port_registers {limit} {
+  set clock_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set groups {}
+  foreach iterm [port_registers] {
+    if {![dict exists $clock_pins $iterm]} {
+      continue
+    }
+    set pin [dict get $clock_pins $iterm]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set clocks [get_property $pin clocks]
+    if {$path eq "NULL" || [llength $clocks] != 1} {
+      continue
+    }
+    dict set groups [get_property [lindex $clocks 0] name] $iterm [expr {[$path arrival] * 1e9}]
+  }
+  set pulled 0
+  dict for {clock arrivals} $groups {
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict for {iterm arrival} $arrivals {
+      if {$arrival - $mean <= $limit} {
+        continue
+      }
+      set upper ""
+      foreach other [[$iterm getNet] getITerms] {
+        set driver [$other getInst]
+        if {[$other isOutputSignal] && [string match *clkbuf* [[$driver getMaster] getName]]} {
+          set upper [[$driver findITerm A] getNet]
+        }
+      }
+      if {$upper eq "" || $upper eq "NULL"} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      $iterm disconnect
+      $iterm connect $upper
+      puts [format "repair: %s pulled onto %s, %.3f ns after the mean of %d %s port registers at %.3f ns" \
+        $name [$upper getName] [expr {$arrival - $mean}] [llength $values] $clock $mean]
+      incr pulled
+    }
+  }
+  return $pulled
+}
+
 # Note each instance's place and each net's pins, to find what the repair
 # touches
 foreach inst [$block getInsts] {
@@ -245,6 +333,7 @@ if {[info exists route_steps]} {
 global_route -start_incremental -allow_congestion
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 if {$stage_roles eq "slow"} {
+  pull_in_late_port_registers 0.4
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
   repair_timing -setup -setup_margin $routed_setup_margin
 
