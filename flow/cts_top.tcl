@@ -93,14 +93,15 @@ proc finish_clock_tree {} {
   set root_net [[$input_buffer findITerm X] getNet]
 
   # Clock each SRAM clock pin beside the nearest leaf of the ungated
-  # register tree
+  # register tree. The leaves of reg_clk's tree also end in _clk, and r19
+  # hung packet buffer 1's read clock on one of them.
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm X] getNet]
-    if {![regexp {_clk(_regs)?$} [$net getName]]} {
+    if {![regexp {^clknet_(leaf_)?[0-9_]+_clk(_regs)?$} [$net getName]]} {
       continue
     }
     foreach iterm [$net getITerms] {
