@@ -65,6 +65,7 @@ include flow/pnr.mk
 else ifneq ($(filter $(LAYOUT_GOALS) signoff ci ci-place,$(MAKECMDGOALS)),)
 $(error flow/pnr.mk is missing, so no layout stage can be built)
 endif
+include flow/eco.mk
 include flow/handoff.mk
 
 # Models

@@ -1,0 +1,11 @@
+# Late change settings
+
+source flow/rsu_top.cfg.tcl
+set results build/rsu_top_eco
+set pnr_threads $threads
+
+# Read the patched copy of the sources
+set design_json $results/design.json
+
+# Replace these instances whole with the patched netlist's
+set eco_modules {u_ring_merge/u_state_a u_ring_merge/u_state_b u_checker}
