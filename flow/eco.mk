@@ -30,3 +30,51 @@ $(ECO)/synth.inputs: flow/synth.tcl flow/rsu_top.cfg.tcl flow/rsu_top_eco.cfg.tc
 
 $(ECO)/synth.v: $(ECO)/synth.inputs
 	LEVEL=rsu_top_eco $(YOSYS) -q -l $(ECO)/synth.log -c flow/synth.tcl
+
+# Listings of the frozen and the patched netlist, with the names that the
+# database gives their cells
+eco_listing = LEVEL=rsu_top_eco NETLIST=$(1) LISTING=$@ $(OPENROAD) flow/eco_netlist.tcl > $@.log 2>&1 \
+  || { tail -20 $@.log; exit 1; }; grep '^eco: ' $@.log
+$(ECO)/frozen_cells.txt: build/rsu_top/synth.v flow/eco_netlist.tcl flow/rsu_top_eco.cfg.tcl $(TILE_VIEWS)
+	$(call eco_listing,$<)
+$(ECO)/patched_cells.txt: $(ECO)/synth.v flow/eco_netlist.tcl flow/rsu_top_eco.cfg.tcl $(TILE_VIEWS)
+	$(call eco_listing,$<)
+
+# Parasitics of an ECO database, one corner a session
+define eco_extract_corner
+$(ECO)/%_$(1).spef: $(ECO)/%.odb flow/extract.tcl flow/rsu_top_eco.cfg.tcl
+	$$(call run_stage,rsu_top_eco,extract,$$*_$(1)_extract,CORNER=$(1) ODB=$$< SPEF=$$@)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_extract_corner,$(corner))))
+
+# The change on the frozen routed database. The first session swaps the
+# changed modules' cells and routes them, then setup and hold are repaired
+# on extracted parasitics as the frozen top's repair stage does.
+ECO_EDITS := STAGE_EDITS=flow/eco.tcl ECO_FROZEN=$(ECO)/frozen_cells.txt ECO_PATCHED=$(ECO)/patched_cells.txt \
+  ECO_ROOM=$(dir $(ECO_INPUT))eco_room.txt
+$(ECO)/6_eco.inputs: SETTINGS = $(OPENROAD_VERSION) $(ECO_INPUT)
+$(ECO)/6_eco.inputs: $(ECO_INPUT) $(dir $(ECO_INPUT))eco_room.txt $(ECO)/frozen_cells.txt $(ECO)/patched_cells.txt \
+  flow/eco.tcl flow/repair.tcl flow/extract.tcl flow/rsu_top_eco.cfg.tcl $(call stage_scripts,rsu_top)
+
+$(ECO)/6_eco.odb: $(ECO)/6_eco.inputs
+	cp $(ECO_INPUT) $(ECO)/frozen.odb
+	$(call run_stage,rsu_top_eco,extract,frozen_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+	  ODB=$(ECO)/frozen.odb SPEF=$(ECO)/frozen_ss_100C_1v60.spef)
+	$(call run_stage,rsu_top_eco,repair,6_eco_edit,STAGE_ROLES=slow STAGE_INPUT=frozen STAGE_OUTPUT=6_eco_edit $(ECO_EDITS))
+	$(call run_stage,rsu_top_eco,extract,6_eco_edit_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+	  ODB=$(ECO)/6_eco_edit.odb SPEF=$(ECO)/6_eco_edit_ss_100C_1v60.spef)
+	$(call run_stage,rsu_top_eco,repair,6_eco_setup,STAGE_ROLES=slow STAGE_INPUT=6_eco_edit STAGE_OUTPUT=6_eco_setup)
+	$(call run_stage,rsu_top_eco,extract,6_eco_setup_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
+	  ODB=$(ECO)/6_eco_setup.odb SPEF=$(ECO)/6_eco_setup_ff_n40C_1v95.spef)
+	$(call run_stage,rsu_top_eco,repair,6_eco,STAGE_ROLES=fast STAGE_INPUT=6_eco_setup STAGE_OUTPUT=6_eco)
+
+# Final database, netlist, GDS and picture
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/6_eco.odb flow/finish.tcl
+	$(call run_stage,rsu_top_eco,finish,final,STAGE_INPUT=6_eco)
+
+$(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py build/rsu_tile/final.gds
+	$(call stream_gds,rsu_top_eco,$(KIT)/sky130_fd_sc_hd.tlef $(KIT)/sky130_fd_sc_hd_merged.lef \
+	  $(KIT)/$(SRAM).lef build/rsu_tile/rsu_tile.lef,$(CELL_GDS) $(SRAM_VIEWS)/gds/$(SRAM).gds build/rsu_tile/final.gds,rsu_top)
+
+.PHONY: eco
+eco: $(addprefix $(ECO)/,final.odb final.def final.v final.gds final.png)

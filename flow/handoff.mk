@@ -73,11 +73,6 @@ $(HANDOFF)/rsu_tile/rsu_tile.lef: build/rsu_tile/rsu_tile.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-# The ECO view waits for the ECO stage. Explicit rules of that stage for
-# these files take precedence over this one.
-build/rsu_top_eco/final.%:
-	@echo "handoff: no rule makes $@ yet, so the ECO view waits for the ECO stage"; exit 1
-
 .PHONY: handoff handoff-as-built
 handoff: $(addprefix handoff-,$(HANDOFF_VIEWS))
 

@@ -106,10 +106,11 @@ build/rsu_top/final.inputs: build/rsu_top/6_repair.odb
 build/rsu_top/final.odb build/rsu_top/final.def &: build/rsu_top/final.inputs
 	$(call run_stage,rsu_top,finish,final,STAGE_INPUT=6_repair)
 
-# GDS, merged from the cells' and macros' own layouts
+# GDS, merged from the cells' and macros' own layouts: $(1) folder, $(2)
+# LEF files, $(3) GDS files, $(4) design when it differs from the folder
 KLAYOUT := klayout -zz
 CELL_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds
-stream_gds = $(KLAYOUT) -r flow/stream_gds.py -rd design=$(1) -rd def_file=build/$(1)/final.def \
+stream_gds = $(KLAYOUT) -r flow/stream_gds.py -rd design=$(or $(4),$(1)) -rd def_file=build/$(1)/final.def \
   -rd lef_files="$(2)" -rd gds_files="$(3)" -rd tech_file=$(PLATFORM)/sky130hd.lyt -rd out_file=$@ \
   > build/$(1)/final_gds.log 2>&1 || { tail -20 build/$(1)/final_gds.log; exit 1; }; \
   grep -E '^gds: ' build/$(1)/final_gds.log | tail -3

@@ -153,6 +153,12 @@ if {[info exists route_steps]} {
 }
 global_route -start_incremental -allow_congestion
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+
+# Apply an ECO's netlist edits first, so that the steps below repair,
+# place and route its cells with their own
+if {[info exists ::env(STAGE_EDITS)]} {
+  source $::env(STAGE_EDITS)
+}
 if {$stage_roles eq "slow"} {
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
   repair_timing -setup -setup_margin $routed_setup_margin
@@ -177,11 +183,12 @@ if {$stage_roles eq "slow"} {
 }
 report_repair "after repair, before routing"
 
-# Find the new and resized cells
+# Find the new, resized and moved cells
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists place($name)] || [lindex $place($name) 3] ne [[$inst getMaster] getName]} {
+  if {![info exists place($name)] ||
+      $place($name) ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
     dict set changed $name $inst
   }
 }

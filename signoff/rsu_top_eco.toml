@@ -1,0 +1,105 @@
+include = "signoff/rsu_top.limits.toml"
+design = "build/rsu_top_eco/design.json"
+
+[files]
+synth = "build/rsu_top_eco/synth.v"
+odb = "build/rsu_top_eco/final.odb"
+gds = "build/rsu_top_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsu_top_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "rsu_tile"
+lef = "build/rsu_tile/rsu_tile.lef"
+gds = "build/rsu_tile/final.gds"
+lib = { slow = "build/rsu_tile/rsu_tile_ss_100C_1v60.lib", typical = "build/rsu_tile/rsu_tile_tt_025C_1v80.lib", fast = "build/rsu_tile/rsu_tile_ff_n40C_1v95.lib" }
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0", "*/u_macro/addr1", "*/u_macro/wmask0"]
+reason = "the SRAM's typical-only view limits these inputs to 0.04 ns, its table's last index, which no driver meets; the SDC's limit holds them instead"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of each response is always 0 (Interface, register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words and address bits [1:0] are ignored (Interface, register port)"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched into the placed design, and scan_en reaches only the clock gates' test enables before that"
+
+# Supply entries of this unit along its south edge, as the floorplan stage
+# places them (build/rsu_top/supply_feeds.txt). The stitched joins at the
+# west and east edges carry no current between identical units, so they are
+# not fed here.
+[power]
+sources.VDD = [
+  ["met5", 60.94, 5.00],
+  ["met5", 304.70, 5.00],
+  ["met5", 548.46, 5.00],
+  ["met5", 792.22, 5.00],
+  ["met5", 1035.98, 5.00],
+  ["met5", 1279.74, 5.00],
+  ["met5", 1523.50, 5.00],
+  ["met5", 1767.26, 5.00],
+  ["met5", 2011.02, 5.00],
+  ["met5", 2254.78, 5.00],
+  ["met5", 2498.54, 5.00],
+  ["met5", 2742.30, 5.00],
+  ["met5", 2986.06, 5.00],
+  ["met5", 3229.82, 5.00],
+  ["met5", 3473.58, 5.00],
+  ["met5", 3717.34, 5.00],
+]
+sources.VSS = [
+  ["met5", 182.82, 5.00],
+  ["met5", 426.58, 5.00],
+  ["met5", 670.34, 5.00],
+  ["met5", 914.10, 5.00],
+  ["met5", 1157.86, 5.00],
+  ["met5", 1401.62, 5.00],
+  ["met5", 1645.38, 5.00],
+  ["met5", 1889.14, 5.00],
+  ["met5", 2132.90, 5.00],
+  ["met5", 2376.66, 5.00],
+  ["met5", 2620.42, 5.00],
+  ["met5", 2864.18, 5.00],
+  ["met5", 3107.94, 5.00],
+  ["met5", 3351.70, 5.00],
+  ["met5", 3595.46, 5.00],
+  ["met5", 3839.22, 5.00],
+]
+
+# The change replaces the token state copies and the checker whole and
+# keeps the outline, the macros and the pins. Placement and the clock tree
+# are held too, except for the replaced modules' cells, the fillers that
+# made room for them and the new flip-flops that joined the tree.
+[frozen]
+start = "build/rsu_top/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring_merge/u_state_a/*", "u_ring_merge/u_state_b/*", "u_checker/*", "FILLER*"]
+
+# Shares of the east link with every tile saturated (Late change)
+[[goal]]
+figure = "bench_upstream_permille"
+min = 500
+
+[[goal]]
+figure = "bench_tile_min_permille"
+min = 124
