@@ -108,16 +108,18 @@ early-top: $(TOP_EARLY)
 ci:
 	scripts/ci/run_ci.sh
 
-# Sign-off of both levels from a clean checkout, then the own checks on the
-# signed layouts. Every step runs, and any failure fails the target.
+# Sign-off of both levels and the late change from a clean checkout, then
+# the own checks on the signed layouts. Every step runs, and any failure
+# fails the target.
 .PHONY: signoff
 signoff: finish
 	status=0; \
 	$(SIGNOFF) signoff/rsu_tile.toml || status=1; \
 	$(SIGNOFF) signoff/rsu_top.toml || status=1; \
+	{ $(MAKE) eco && $(SIGNOFF) signoff/rsu_top_eco.toml; } || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 .PHONY: clean
 clean:
-	rm -rf build/kit build/rsu_tile build/rsu_top build/signoff build/signoff_*
+	rm -rf build/kit build/rsu_tile build/rsu_top build/rsu_top_eco build/signoff build/signoff_*

@@ -98,32 +98,49 @@ set channel [open $::env(ECO_ROOM)]
 lassign [lmap value [read $channel] {expr {round($value * $dbu)}}] room_x0 room_y0 room_x1 room_y1
 close $channel
 
-# Place each new cell: a register where the frozen one of its name was,
-# other cells at the mean of their placed neighbours, held in the room.
-# Wide nets (clock, reset, scan enable) say nothing of place.
+# Place each new cell: a register where the frozen one of its name was, a
+# register new to the design in the room, and logic at the mean of its
+# placed neighbours within the old cells' area, so that it takes the sites
+# that the old logic leaves and the room takes what the change adds. Wide
+# nets (clock, reset, scan enable) say nothing of place.
 set new_cells [dict filter $patched_insts script {name entry} {in_modules $name}]
+set room_center [list [expr {($room_x0 + $room_x1) / 2}] [expr {($room_y0 + $room_y1) / 2}]]
+lassign [list $room_x0 $room_y0 $room_x1 $room_y1] area_x0 area_y0 area_x1 area_y1
+dict for {name entry} $old_cells {
+  lassign $entry x y
+  set area_x0 [expr {min($area_x0, $x)}]
+  set area_y0 [expr {min($area_y0, $y)}]
+  set area_x1 [expr {max($area_x1, $x)}]
+  set area_y1 [expr {max($area_y1, $y)}]
+}
 set where {}
+set fixed {}
 dict for {name entry} $new_cells {
-  set master [lindex $entry 0]
-  if {[dict exists $scan_twin $master] && [dict exists $old_cells $name]} {
-    dict set where $name [lrange [dict get $old_cells $name] 0 1]
+  if {![dict exists $scan_twin [lindex $entry 0]]} {
+    continue
   }
+  if {[dict exists $old_cells $name]} {
+    dict set where $name [lrange [dict get $old_cells $name] 0 1]
+  } else {
+    dict set where $name $room_center
+  }
+  dict set fixed $name 1
 }
 for {set pass 0} {$pass < 8} {incr pass} {
   set next $where
   dict for {name entry} $new_cells {
-    if {[dict exists $scan_twin [lindex $entry 0]] && [dict exists $old_cells $name]} {
+    if {[dict exists $fixed $name]} {
       continue
     }
     set sum_x 0
     set sum_y 0
     set count 0
     foreach {pin net} [lindex $entry 1] {
-      set pins [dict get $patched_nets $net]
-      if {[llength $pins] > 16} {
+      set members [dict get $patched_nets $net]
+      if {[llength $members] > 16} {
         continue
       }
-      foreach pin_ref $pins {
+      foreach pin_ref $members {
         set other [lindex $pin_ref 0]
         if {$other eq $name || $other eq {}} {
           continue
@@ -141,8 +158,8 @@ for {set pass 0} {$pass < 8} {incr pass} {
       }
     }
     if {$count > 0} {
-      set x [expr {min(max($sum_x / $count, $room_x0), $room_x1)}]
-      set y [expr {min(max($sum_y / $count, $room_y0), $room_y1)}]
+      set x [expr {min(max($sum_x / $count, $area_x0), $area_x1)}]
+      set y [expr {min(max($sum_y / $count, $area_y0), $area_y1)}]
       dict set next $name [list $x $y]
     }
   }
@@ -150,7 +167,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 dict for {name entry} $new_cells {
   if {![dict exists $where $name]} {
-    dict set where $name [list [expr {($room_x0 + $room_x1) / 2}] [expr {($room_y0 + $room_y1) / 2}]]
+    dict set where $name $room_center
   }
 }
 
@@ -178,11 +195,11 @@ proc nearest_old_net {name candidates} {
 set connections {}
 set internal_nets {}
 set boundary_count 0
-dict for {net pins} $patched_nets {
+dict for {net members} $patched_nets {
   set new_pins {}
   set outside 0
   set driver {}
-  foreach pin_ref $pins {
+  foreach pin_ref $members {
     lassign $pin_ref name pin
     if {$name eq {}} {
       set outside 1
@@ -393,7 +410,7 @@ dict for {name entry} $old_cells {
 }
 set new_flops {}
 dict for {name entry} $new_cells {
-  lassign $entry master_name pins
+  set master_name [lindex $entry 0]
   if {[dict exists $scan_twin $master_name]} {
     set master_name [dict get $scan_twin $master_name]
   } elseif {[regexp {__(df|dl|edf|sdl)} $master_name]} {
@@ -444,8 +461,7 @@ dict for {pin_ref target} $connections {
 # Stitch the new flops into the chain that passes nearest the room, in
 # bands from south to north as the placement stage orders them, after the
 # kept flop nearest the room's centre
-set center_x [expr {($room_x0 + $room_x1) / 2}]
-set center_y [expr {($room_y0 + $room_y1) / 2}]
+lassign $room_center center_x center_y
 set anchor {}
 set anchor_distance {}
 dict for {index chain} $chains {

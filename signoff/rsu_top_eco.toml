@@ -1,6 +1,10 @@
 include = "signoff/rsu_top.limits.toml"
 design = "build/rsu_top_eco/design.json"
 
+# The frozen database that the ECO stage started from (make's ECO_INPUT)
+[vars]
+frozen = "build/rsu_top/final.odb"
+
 [files]
 synth = "build/rsu_top_eco/synth.v"
 odb = "build/rsu_top_eco/final.odb"
@@ -91,7 +95,7 @@ sources.VSS = [
 # are held too, except for the replaced modules' cells, the fillers that
 # made room for them and the new flip-flops that joined the tree.
 [frozen]
-start = "build/rsu_top/final.odb"
+start = "$frozen"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_ring_merge/u_state_a/*", "u_ring_merge/u_state_b/*", "u_checker/*", "FILLER*"]
 
