@@ -531,7 +531,7 @@ puts "eco: [llength $new_flops] new flops stitched into chain [lindex $anchor 0]
   $relinked scan links made again"
 
 # Remove what drove only the old cells: buffers, delay cells and diodes
-# whose outputs no longer reach a load
+# whose outputs reach no load but diodes
 proc dead {inst} {
   global antenna_diode new_cells
   set master [$inst getMaster]
@@ -549,8 +549,13 @@ proc dead {inst} {
       continue
     }
     incr outputs
-    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+    if {[llength [$net getBTerms]] > 0} {
       return 0
+    }
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && [[[$load getInst] getMaster] getName] ne $antenna_diode} {
+        return 0
+      }
     }
   }
   return [expr {$outputs > 0}]
@@ -558,6 +563,7 @@ proc dead {inst} {
 
 set candidates [lsort -unique [concat [dict keys $touched_nets] [lmap net $touched_nets_after {$net getName}]]]
 set swept 0
+set swept_report [open $results/eco_swept.txt w]
 while {[llength $candidates] > 0} {
   set doomed {}
   foreach net_name $candidates {
@@ -585,10 +591,27 @@ while {[llength $candidates] > 0} {
         lappend candidates [$net getName]
       }
     }
+    puts $swept_report $name
     odb::dbInst_destroy $inst
     incr swept
   }
   set candidates [lsort -unique $candidates]
 }
-puts "eco: $swept cells left without a load removed"
+close $swept_report
+puts "eco: $swept cells left without a load removed, listed in $results/eco_swept.txt"
+# Rename each net that shares its name with a cell. The tile clock branch
+# of the frozen tree has such pairs, and Yosys refuses the written netlist.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _eco
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "eco: $renamed nets named as cells renamed"
 global_connect

@@ -98,6 +98,7 @@ sources.VSS = [
 start = "$frozen"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_ring_merge/u_state_a/*", "u_ring_merge/u_state_b/*", "u_checker/*", "FILLER*"]
+reason = "the late change replaces the token state copies and the checker, whose cells take the old cells' sites and the room that fillers held"
 
 # Shares of the east link with every tile saturated (Late change)
 [[goal]]
