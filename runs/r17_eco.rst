@@ -122,9 +122,26 @@ again. The detailed router did not settle:
 
 Shorts make up most of the violations, on every layer from met1 to met5,
 and routing every net of the area again did not lower them, so stale
-wires over the new cells are not the cause. The merge column had
-global-route overflow in the frozen route already, and the change adds
-about 290 nets there. The room was kept free of cells but not of wires.
+wires over the new cells are not the cause. A separate session stopped
+after two passes (19,534 violations) wrote the router's report. Of its
+13,632 markers, 12,071 lie between x 3,600 and 3,800 um and y 100 and
+400 um, the lower merge column and the edge of packet buffer 3, and 1,870
+inside the room. The nets with the most markers are new nets of
+``u_state_a`` (up to 437 each) and its outputs (``state_a[13]`` 470,
+``u_ring_merge/send_a`` 176), and 1,241 markers touch VDD or VSS::
+
+   violation type: Short
+     srcs: net:u_ring_merge/u_state_a/_184_ net:clknet_2_2__leaf_u_ring_merge\/g_source\[1\].u_fifo\/_306_
+     bbox = (3690.2800, 189.0950) - (3690.4200, 189.3400) on Layer met1
+
+The merge column had global-route overflow in the frozen route already,
+and the change adds about 290 nets there. The room was kept free of cells
+but not of wires. The new logic is placed by the mean of its neighbours,
+not by a placer, so a token state copy spreads over the sites that its
+200 um wide column of registers leaves, and its nets run long through the
+column's densest part. Placing the new cells with the global placer while
+every other cell is fixed, and holding the room's routing as well as its
+sites in the frozen flow, are the next steps.
 
 Not run
 -------
