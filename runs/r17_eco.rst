@@ -115,6 +115,10 @@ again. The detailed router did not settle:
      - 2,945
      - 27,856, stopped
      - 12
+   * - New cells placed by the global placer, every other cell fixed
+     - 990
+     - 29,366 within the first 40% of pass 0, stopped
+     - \-
    * - Frozen repair stage, same database
      - 84
      - 1,475, 292, 242, 34, 23, 0
@@ -139,9 +143,12 @@ and the change adds about 290 nets there. The room was kept free of cells
 but not of wires. The new logic is placed by the mean of its neighbours,
 not by a placer, so a token state copy spreads over the sites that its
 200 um wide column of registers leaves, and its nets run long through the
-column's densest part. Placing the new cells with the global placer while
-every other cell is fixed, and holding the room's routing as well as its
-sites in the frozen flow, are the next steps.
+column's densest part. The global placer, run on the new cells alone with
+every other cell fixed and the fillers of the area cleared, spread them
+over 21,662 um2 of free sites and did worse. Holding the room's routing
+as well as its sites in the frozen flow, and keeping each replaced
+module's logic inside a small box beside its registers, are the next
+steps to try.
 
 Not run
 -------
