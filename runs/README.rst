@@ -251,3 +251,33 @@ beside this file give the cause and the fix.
      - 0
      - 2,949,519 (macros included, global route)
      - r16_top_route
+   * - route-top-8
+     - top
+     - GDS and sign-off (SIGNOFF FAIL)
+     - -0.295
+     - \-
+     - -0.047 (ff, shift)
+     - 0
+     - 0
+     - 172,125 (cells only)
+     - r17_top_signoff
+   * - route-top-9
+     - top
+     - r17's route repaired again, GDS and sign-off (SIGNOFF FAIL)
+     - -0.234
+     - -0.234
+     - -0.027 (ff, shift)
+     - 0
+     - 0
+     - 172,460 (cells only)
+     - r17_top_signoff
+   * - eco-1
+     - top
+     - late change on r16c's routed top, detailed routing stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 17,900 (router)
+     - \-
+     - r20_eco

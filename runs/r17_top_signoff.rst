@@ -83,3 +83,68 @@ the port skew of the register clock. The remaining misses:
   The slow repair session estimated 52 before its hold buffers and diodes
   were routed. The repair stage now runs its slow session twice (commit
   214a2b7).
+
+The repair of r19
+-----------------
+
+r19 ran the repair and finish stages of commit 03cb334 on r17's routed
+database: two slow sessions, then hold at ff in the func and the shift
+mode, the tapless row segments removed (3 segments, 22 fillers) and
+``place11780`` moved one row down, and ``u_pkt_buffer2/data_valid_q``
+pulled onto its cluster buffer's input net (0.561 ns after the mean of
+41 port registers, 0.264 ns earlier after the move). Sign-off ran with
+``-j 10`` in 13 minutes::
+
+   SIGNOFF FAIL rsu_top (not signed off): 21 passed; failed: gatesim, equiv,
+   rtl, power, ir, clocks, record; open: slack, electrical
+
+``clocks`` and ``record`` failed only because their pending rows had
+nothing left under them: every clock item passed (port skew 0.308 ns at
+ss, clock-pin slew 126 ps at tt), and ``--record`` wrote the row.
+``placement``, ``parasitics``, ``structure`` and ``crossings`` passed once
+the netlist read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r17
+     - r19
+   * - setup at ss (ns)
+     - -0.295
+     - -0.234 (one output, scan_out[19])
+   * - hold at ff, func / shift (ns)
+     - +0.030 / -0.047
+     - -0.026 / -0.027
+   * - port skew at ss (ns)
+     - 0.567
+     - 0.308
+   * - slew misses at ss / tt
+     - 179 / 6
+     - 85 / 33
+   * - placement (taps)
+     - 1 cell
+     - pass
+
+``equiv`` then showed a fault of the tree stage that the unreadable
+netlist of r17 had hidden: packet buffer 1's SRAM read clock (``clk1``)
+hangs on ``clknet_0_reg_clk``, because the stage took the nearest leaf of
+any net ending in ``_clk``, and the gated register clock's leaves end so
+too::
+
+   macros fail 1 of 3375 macro inputs differ from the synthesised netlist: u_pkt_buffer1.u_sram.u_macro/clk1
+
+Every gate-level run then failed, and with them power and the drop. The
+filter is fixed at commit c0c4c7f, which changes the tree stage; no run
+has been made with it. The hold misses at ff (``dc_valid`` into tile 2,
+36 endpoints) follow the ports' reference, which moved with the pulled-in
+register. The slew misses sit on long nets that the antenna rounds loaded
+with diodes (22 on one net into merge FIFO 0), which no session buffers
+again.
+
+The own checks (``make -k checks`` on r19's sign-off netlists and
+parasitics) passed scan shift at both levels, flat timing in both modes
+at every corner (worst setup +0.031 ns at ss, worst hold +0.004 ns at ff in
+shift) and the port registers across the levels (the tiles' column
+registers +0.12 to +0.49 ns after the top's mean at ss). The summed drop
+had no top drop to read.

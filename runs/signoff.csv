@@ -17,3 +17,20 @@ rsu_tile,setup_slack_ns,0.653657
 rsu_tile,synth_cells,10565
 rsu_tile,timed_endpoints,15686
 rsu_tile,wire_length_um,721695
+rsu_top,bench_cycles,7610
+rsu_top,bench_east_util_permille,1000
+rsu_top,bench_hits_lost,0
+rsu_top,bench_upstream_permille,236
+rsu_top,bench_window_end_ns,63025
+rsu_top,bench_window_start_ns,13025
+rsu_top,cell_area_um2,172460
+rsu_top,core_area_um2,4.0426e+06
+rsu_top,die_area_um2,4.1159e+06
+rsu_top,excepted_endpoints,0
+rsu_top,exceptions,2
+rsu_top,hold_slack_ns,-0.02688
+rsu_top,period_ns,12.5
+rsu_top,setup_slack_ns,-0.234053
+rsu_top,synth_cells,7211
+rsu_top,timed_endpoints,15920
+rsu_top,wire_length_um,1.81862e+06

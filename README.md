@@ -19,76 +19,103 @@ packet and elastic buffers, ring merge, checker, AXI4-Lite register block).
 
 ## Targets and results
 
-Figures come from one `make signoff` run from a clean checkout (run record
-r11): both levels built and signed off from the files of commit d1cc862,
-and the own checks (`make -k checks`) run at commit 1cdd22d, which left
-the flow unchanged. The tile rebuilt byte for byte the
-layout of its earlier sign-off (r06). SRAM timing and power rest on the
-kit's typical-only view, so every figure that involves an SRAM is an
-estimate.
+The tile's figures come from run r16a, which built it from scratch at
+commit c4caeeb on a new build machine and signed it off again with the
+figures of its first sign-off (r06). The top's figures come from run r19:
+the top's placement, clock tree and route of r17 (commit d05c8cb) and the
+repair and finish stages of commit 03cb334, signed off with
+`signoff run` and checked with `make -k checks` at that commit. No single
+`make signoff` from a clean checkout has been run on commit 03cb334; r19
+reused the stages of r16a and r17, whose inputs that commit leaves
+unchanged. SRAM timing and power rest on the kit's typical-only view, so
+every figure that involves an SRAM is an estimate.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top +0.152 ns | r11 |
-| Hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top -0.071 ns (95 endpoints) | r11 |
-| Flat timing across both levels, extracted | slack >= 0 | setup -0.317 ns at ss, hold -0.071 ns at ff, both inside the top; across the tile boundary +1.608 ns setup, +0.011 ns hold | r11 |
-| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.479 ns at ss | r11 |
-| Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers +0.36 to +0.73 ns at ss; all within 0.30 ns at ff | r11 |
-| Clock-pin slew at tt | at most 150 ps | tile passes; top 401 ps on 27 of 2,123 pins | r11 |
-| Slew at ss | at most 0.75 ns | tile passes; top 42 pins over, worst 2.424 ns (tied `tile_id` inputs) | r11 |
-| Scan shift | 50 ns; every chain in order | tile +16.90 ns setup; chains of both levels shift in order on the final netlists | r11 |
-| Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille) | bench workload |
-| Hits lost | 0 | 0 | bench workload |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top -0.234 ns on one endpoint (`scan_out[19]`), +0.038 ns between registers | r16a, r19 |
+| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.209 ns at ss, +0.007 ns at tt, -0.026 ns at ff (36 endpoints, `dc_valid` into the tiles) | r16a, r19 |
+| Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner: setup +0.031 ns at ss, hold +0.004 ns at ff (shift); into the tiles +1.477 ns setup at ss and +0.005 ns hold at ff | r19 |
+| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.308 ns at ss | r16a, r19 |
+| Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers +0.12 to +0.49 ns after the top's mean at ss, +0.13 to +0.33 ns at tt, +0.08 to +0.22 ns at ff; backbone and register-port registers within 0.24 ns | r19 |
+| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 126 ps | r16a, r19 |
+| Slew at ss and tt, capacitance | at most 0.75 ns | tile passes; top 85 pins over at ss (worst 1.505 ns) and 33 at tt, one pin 45.71 fF against 44.87 fF | r19 |
+| Scan shift | 50 ns; every chain in order | top +18.51 ns setup in shift at ss; chains of both levels (4 of 948 in the tile, 20 of up to 531 at the top) shift in order on the final netlists | r19 |
+| Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille) on RTL; the final top netlist fails its gate-level runs (see Status) | bench workload |
+| Hits lost | 0 | 0 on RTL | bench workload |
 | West-to-east pass-through without contention | at most 3 cycles | 3 edges for 2- and 16-word packets | bench link |
-| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.99% VDD, 1.97% VSS; sum 2.00% | r11 |
-| Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r11 |
-| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r11 |
-| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,192 placed (tile 15,245, top 16,212); 47,031 logic cells at both levels | r11 |
+| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top not measured on r19 (no activity, see Status); r11 read 1.99% VDD, 1.97% VSS | r16a, r11 |
+| Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r19 |
+| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r16a, r19 |
+| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,706 placed (tile 15,245, top 16,726); 47,031 logic cells at both levels | r16a, r19 |
 | Column FIFO depth | 1 to 3 | 2 | r01 |
-| Scan chains | at most about 1,000 registers | tile 948, top 531 | r11 |
-| DRC, LVS, antennas | clean | clean at both levels | r11 |
-| Power (workload) | reported | tile 16.39 mW; top 130.2 mW with the four tiles | r11 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL | r11 |
+| Scan chains | at most about 1,000 registers | tile 948, top 531 | r16a, r19 |
+| DRC, LVS, antennas | clean | clean at both levels | r16a, r19 |
+| Equivalence and gate-level simulation | final netlist equals the synthesised one | tile passes; top fails on one SRAM clock input (see Status) | r16a, r19 |
+| Power (workload) | reported | tile 16.39 mW; top not measured on r19; r11 read 130.2 mW with the four tiles | r16a, r11 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL | r16a, r19 |
+
+The size is above the estimates at both levels. The tile places 15,245
+cells against about 14,000, because scan, the clock tree and the
+resizer's buffers add some 4,700 cells to its 10,565 logic cells. The top
+places 16,726 cells against about 11,000, because its logic is spread
+along a 3.9 mm strip: most of its cells are buffers on wires that run
+between the SRAM row, the channel and the south strip, and clock balance
+and hold buffers.
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS). The top is routed to GDS from a
-clean checkout and has a whole sign-off report, but is not signed off: its
-misses stand in `signoff/pending` with their figures. The RTL is frozen
+The tile is signed off (SIGNOFF PASS, r16a). The top is routed to GDS and
+has a whole sign-off report, but is not signed off: its misses stand in
+`signoff/pending` with their figures and causes. The RTL is frozen
 (specification, section RTL freeze).
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
 - protocol models of the backbone and the merge pipeline (`make model`)
 - RTL of both levels at full size, `COL_FIFO_DEPTH` = 2, frozen
-- bench on RTL at both levels: 7 runs pass, goals met, mutants 30 of 30 and
-  20 of 20, coverage 99.3% of lines and 98.8% of branches at the top
-  (coverage runs in CI)
-- `make signoff` from a clean checkout builds both levels to GDS and runs
-  the sign-off command and the own checks (r11)
-- the tile routed to GDS and signed off: SIGNOFF PASS with 28 checks
-- the top: no global-route overflow, no router violation, setup met at
-  every corner, port-register skew, static drop, DRC, LVS, antennas,
-  gate-level simulation, equivalence, crossings and constraints pass at
-  sign-off (r11)
-- own checks on the final netlists: scan shift passes at both levels, the
-  summed IR drop passes (2.00% against 3%)
+- bench on RTL at both levels: 7 runs pass, goals met, mutants 30 of 30
+  and 20 of 20 at the top, coverage 99.3% of lines and 98.8% of branches
+  (coverage runs in CI); the frozen design's upstream share in the
+  workload is 236 permille
+- the tile routed to GDS and signed off: SIGNOFF PASS (r16a)
+- the top routed to GDS with no global-route overflow and no router
+  violation; DRC, LVS, antennas, routing layers, the power grid, placement
+  (taps included), crossings, structure, parasitics, constraints and
+  exceptions pass at sign-off (r19)
+- the top's clock: clock-pin slew 126 ps at tt against 150 ps, registers on
+  ports within 0.308 ns of their mean at ss against 0.5 ns (r19)
+- setup between registers at every corner, and hold at ss and tt (r19)
+- own checks on the final netlists (r19): flat timing passes in both modes
+  at every corner, the tiles' port registers sit within 0.5 ns of the
+  top's mean at every corner, and every scan chain of both levels shifts in
+  order
+- the flow's timing of the routed top matches sign-off's (r12), and the
+  routed repair (`make repair`) runs in the final database in five
+  sessions of a few minutes each (r19)
+- the late change: its review rows, RTL, bench and model as a patch in
+  `eco/`; on the patched RTL the bench passes with upstream at 500 and the
+  smallest tile at 125 permille, mutants and coverage pass
 
-Open (in `signoff/pending`):
-- top hold: -0.071 ns at ff on 95 endpoints, from packet buffer 3's
-  read-data registers into the merge FIFO
-- top slew: 42 pins over 0.75 ns at ss, worst on the tiles' tied `tile_id`
-  inputs and on the clock root's buffers
-- top clock-pin slew: 401 ps at tt on 27 register clock pins, worst on the
-  elastic buffer's read-data registers
-- flat timing (setup -0.317 ns at ss inside the top, hold as above) and
-  the port registers across the levels (the tiles' column registers up to
-  0.73 ns after the top's mean at ss)
-- the repair stage on the routed top (`make repair`) is built but not in
-  the final database: its detailed routing did not converge (r11), and the
-  top's settings still name its database as `final_input`, which the
-  finish stage no longer reads
-- the late change (ECO) is specified but not built
+Open (in `signoff/pending`, with each attempt in the run records):
+- top equivalence, gate-level simulation, power and static drop: packet
+  buffer 1's SRAM read clock hangs on a leaf of the gated `reg_clk` tree
+  in r19, because the tree stage's leaf filter matched every net ending in
+  `_clk`. The filter is fixed at commit c0c4c7f, which no run has built
+  yet, so the drop and power figures of r19 are missing (r11 read 1.99% and
+  130.2 mW).
+- top setup: -0.234 ns at ss on one output, `u_pkt_buffer2/data_valid_q`
+  to `scan_out[19]` over a 3 mm buffered wire (three attempts: r11, r17,
+  r19)
+- top hold at ff: -0.026 ns on 36 `dc_valid` inputs into the tiles, after
+  the ports' reference moved with the pulled-in port register (r19)
+- top slew: 85 pins over 0.75 ns at ss and 33 at tt, on long repaired nets
+  that carry piles of antenna diodes (three attempts: r11, r17, r19)
+- the own summed drop check, which needs the top's drop (see above)
+- the late change as an ECO (`make eco`): the edit of the routed database
+  is built and equivalent to the patched netlist on the legalized
+  database, but its detailed routing did not converge (17,900 violations
+  after three passes, run record r20), so the ECO has no final database,
+  hand-off view or sign-off yet; release 1.0 has not been made
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
 verdict SIGNOFF PASS counts as signed off.
@@ -105,7 +132,7 @@ simulation, and ends with a line `N passed, N failed`.
 |---|---|
 | `make synth` | synthesis of both levels (`build/<level>/synth.v`) |
 | `make place`, `make cts`, `make route`, `make finish` | layout stages, each from the previous stage's database |
-| `make repair` | incremental repair of the routed top on its extracted parasitics: slew, setup and hold at ss, then hold at ff, rerouting only the changed nets |
+| `make repair` | incremental repair of the routed top on its extracted parasitics: slew, setup and hold at ss twice, then hold at ff in the func and the shift mode, rerouting only the changed nets |
 | `make timing-STAGE` | the routed top's timing (for example `timing-final`) in every mode and corner, one session each, as sign-off times it |
 | `make views` | the tile's LEF and Liberty for the top |
 | `make handoff` | hand-off views of the tile, the top and the ECO top in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC, tile port budgets) |
