@@ -157,7 +157,9 @@ its figure, and a case that no test covers yet says so in its row.
        it has matched that turn's words or has no packet ready. The frozen
        design keeps exhaustive service.
      - ``+test=saturation`` of the patched design (upstream share at least
-       500 permille). The ECO has no sign-off configuration yet.
+       500 permille). The ECO's sign-off configuration is
+       ``signoff/rsu_top_eco.toml``; its layout does not route yet (*Runs*,
+       run record r20), so it has not been signed off.
    * - S4
      - An AXI access was taken, and a core reset alone then reset the register
        block. The access was dropped, and the master waits for ever for a

@@ -11,9 +11,10 @@ the east. The design is specified in *RSU Periphery Specification* and its
 ports in *Ports and Registers*.
 
 The figures below come from run r11, the last ``make signoff`` from a clean
-checkout, or from the hand-off views built from r11's databases. The tile
-passed sign-off in r11. The top is routed to GDS but did not pass, and its
-open misses are listed at the end. Every figure that involves an SRAM rests
+checkout, or from the hand-off views built from r11's databases, unless a
+later run is named. The tile passed sign-off again in r16a with the same
+layout. The top was last routed and signed off in r19 and did not pass,
+and its open misses are listed at the end. Every figure that involves an SRAM rests
 on the SRAM's typical-only model and is an estimate (see `SRAM model`_).
 
 Outline and abutment
@@ -518,20 +519,26 @@ Open misses
 
 .. note::
 
-   This list is that of r11. It is brought up to date with each sign-off
-   run, and the unit is not signed off while it has an entry.
+   This list is that of r19. The unit is not signed off while it has an
+   entry.
 
-* Hold at ff_n40C_1v95 at the top: -0.071 ns on 95 endpoints, from packet
-  buffer 3's read-data registers into the merge FIFO (r11).
-* Slew at ss_100C_1v60 at the top: 42 pins over 0.75 ns, worst 2.424 ns on
-  the tiles' tied ``tile_id`` inputs, then the clock root's buffers (r11).
-* Clock-pin slew at tt_025C_1v80 at the top: 401 ps against 150 ps on 27 of
-  2,123 register clock pins, worst on the elastic buffer's read-data
-  registers (r11).
-* Flat timing: setup -0.317 ns at ss_100C_1v60 inside the top, and hold as
-  above (r11).
-* Port registers across the levels: the tiles' column registers sit up to
-  0.73 ns after the top's mean arrival at ss_100C_1v60, against 0.5 ns (r11).
-* The repair stage on the routed top is not in the final database, because
-  its detailed routing did not converge (r11).
-* The late change is specified but not built.
+* Packet buffer 1's SRAM read clock (``clk1``) is fed from a leaf of the
+  gated ``reg_clk`` tree in r19, so the final netlist is not equivalent to
+  the synthesized one and fails every gate-level run. The tree stage is
+  fixed, but no layout has been built with the fix. The drop and power of
+  r19 were not measured for this reason (r11: 1.99% VDD, 1.97% VSS,
+  130.2 mW).
+* Setup at ss_100C_1v60: -0.234 ns on one output, from
+  ``u_pkt_buffer2/data_valid_q`` to ``scan_out[19]`` (r19). It is a scan
+  output, so it matters in the func mode only through its budget.
+* Hold at ff_n40C_1v95: -0.026 ns (func) and -0.027 ns (shift) on 36 and 40
+  ``dc_valid`` inputs into the tiles, against the budget of 0 ns outside
+  (r19).
+* Slew: 85 pins over 0.75 ns at ss_100C_1v60 and 33 at tt_025C_1v80, worst
+  1.505 ns, and one pin 45.71 fF against 44.87 fF (r19).
+* The late change is built as an ECO script (``make eco``), but its
+  detailed routing did not converge (run record r20), so it has no
+  hand-off view and no sign-off.
+
+Flat timing across both levels, the tiles' port registers against the top's
+mean arrival, the clock-pin slew and the port skew pass on r19.
