@@ -529,8 +529,8 @@ Open misses
   r19 were not measured for this reason (r11: 1.99% VDD, 1.97% VSS,
   130.2 mW).
 * Setup at ss_100C_1v60: -0.234 ns on one output, from
-  ``u_pkt_buffer2/data_valid_q`` to ``scan_out[19]`` (r19). It is a scan
-  output, so it matters in the func mode only through its budget.
+  ``u_pkt_buffer2/data_valid_q`` to ``scan_out[19]`` (r19). In the shift
+  mode the same path has 18.51 ns to spare.
 * Hold at ff_n40C_1v95: -0.026 ns (func) and -0.027 ns (shift) on 36 and 40
   ``dc_valid`` inputs into the tiles, against the budget of 0 ns outside
   (r19).
