@@ -27,8 +27,15 @@ repair and finish stages of commit 03cb334, signed off with
 `signoff run` and checked with `make -k checks` at that commit. No single
 `make signoff` from a clean checkout has been run on commit 03cb334; r19
 reused the stages of r16a and r17, whose inputs that commit leaves
-unchanged. SRAM timing and power rest on the kit's typical-only view, so
-every figure that involves an SRAM is an estimate.
+unchanged, with one exception made by hand: two later edits of the route
+script change only the top's commands, so the tile's route stage kept its
+database and its content stamp was refreshed. r19's finish stage rewrote
+the tile's final database byte for byte, and the tile's GDS is the one
+signed off in r16a, because KLayout stamps each stream with its time.
+Commit c0c4c7f and later change the top's tree stage and the repair stage
+again, and have not been run through layout. SRAM timing and power rest on
+the kit's typical-only view, so every figure that involves an SRAM is an
+estimate.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
@@ -58,9 +65,10 @@ The size is above the estimates at both levels. The tile places 15,245
 cells against about 14,000, because scan, the clock tree and the
 resizer's buffers add some 4,700 cells to its 10,565 logic cells. The top
 places 16,726 cells against about 11,000, because its logic is spread
-along a 3.9 mm strip: most of its cells are buffers on wires that run
-between the SRAM row, the channel and the south strip, and clock balance
-and hold buffers.
+along a 3.9 mm strip. Of those cells (taps aside, r19), 6,842 are logic,
+6,905 are data buffers on the wires between the SRAM row, the channel and
+the south strip, 1,239 are clock buffers and gates, and 1,701 are antenna
+diodes.
 
 ## Status
 
@@ -136,7 +144,8 @@ simulation, and ends with a line `N passed, N failed`.
 | `make timing-STAGE` | the routed top's timing (for example `timing-final`) in every mode and corner, one session each, as sign-off times it |
 | `make views` | the tile's LEF and Liberty for the top |
 | `make handoff` | hand-off views of the tile, the top and the ECO top in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC, tile port budgets) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make eco` | the late change as an ECO: patches a copy of the sources with `eco/`, synthesizes it and edits the frozen top's routed database (`build/rsu_top_eco/`) |
+| `make signoff` | every level and the ECO from a clean checkout to GDS, then the sign-off command and the own checks |
 | `make checks` | own checks: scan shift, flat timing, port-register skew, IR sum |
 | `make xcheck`, `make checker-codes`, `make checker-codes-idle` | four-state control outputs after reset; code inputs of every checker cell over the workload, and over its first 20 cycles out of reset |
 | `make checks-fault`, `make checker-codes-idle-fault`, `make assertions-fault` | each own check run once on a broken input, where it must fail |
