@@ -125,6 +125,13 @@ Open (in `signoff/pending`, with each attempt in the run records):
   after three passes, run record r20), so the ECO has no final database,
   hand-off view or sign-off yet; release 1.0 has not been made
 
+The hand-off views of the tile and of the frozen top (`make handoff-rsu_tile
+handoff-rsu_top`) were built from r19's databases: GDS, LEF, Liberty at
+three corners each written in a session of its own, netlists including the
+flat one, SPEF per corner, SDC per mode and the tile's port budgets. They
+carry r19's misses listed above. The ECO's view waits for the ECO's final
+database.
+
 The sign-off tool is `signoff` (installed on the build machine), and only its
 verdict SIGNOFF PASS counts as signed off.
 
