@@ -13,8 +13,8 @@ ports in *Ports and Registers*.
 The figures below come from run r11, the last ``make signoff`` from a clean
 checkout, or from the hand-off views built from r11's databases, unless a
 later run is named. The tile passed sign-off again in r16a with the same
-layout. The top was last routed and signed off in r19 and did not pass,
-and its open misses are listed at the end. Every figure that involves an SRAM rests
+layout. The top was last routed and signed off in r21 (SIGNOFF OPEN, not
+signed off), and its open misses are listed at the end. Every figure that involves an SRAM rests
 on the SRAM's typical-only model and is an estimate (see `SRAM model`_).
 
 Outline and abutment
@@ -519,26 +519,23 @@ Open misses
 
 .. note::
 
-   This list is that of r19. The unit is not signed off while it has an
+   This list is that of r21. The unit is not signed off while it has an
    entry.
 
-* Packet buffer 1's SRAM read clock (``clk1``) is fed from a leaf of the
-  gated ``reg_clk`` tree in r19, so the final netlist is not equivalent to
-  the synthesized one and fails every gate-level run. The tree stage is
-  fixed, but no layout has been built with the fix. The drop and power of
-  r19 were not measured for this reason (r11: 1.99% VDD, 1.97% VSS,
-  130.2 mW).
-* Setup at ss_100C_1v60: -0.234 ns on one output, from
-  ``u_pkt_buffer2/data_valid_q`` to ``scan_out[19]`` (r19). In the shift
-  mode the same path has 18.51 ns to spare.
-* Hold at ff_n40C_1v95: -0.026 ns (func) and -0.027 ns (shift) on 36 and 40
-  ``dc_valid`` inputs into the tiles, against the budget of 0 ns outside
-  (r19).
-* Slew: 85 pins over 0.75 ns at ss_100C_1v60 and 33 at tt_025C_1v80, worst
-  1.505 ns, and one pin 45.71 fF against 44.87 fF (r19).
+* Setup at ss_100C_1v60: -0.181 ns on one output, from
+  ``u_pkt_buffer2/data_valid_q`` to ``scan_out[19]`` (r21). In the shift
+  mode the same path has 18.57 ns to spare.
+* Slew: 40 pins over 0.75 ns at ss_100C_1v60 and 6 at tt_025C_1v80, worst
+  1.313 ns (r21).
+* r21's SRAM clock feed was corrected by an edit run by hand on r19's
+  routed top. The flow now makes the same correction in its tree stage,
+  but no layout has been built with it.
 * The late change is built as an ECO script (``make eco``), but its
   detailed routing did not converge (run record r20), so it has no
   hand-off view and no sign-off.
 
-Flat timing across both levels, the tiles' port registers against the top's
-mean arrival, the clock-pin slew and the port skew pass on r19.
+Hold at every corner, equivalence, gate-level simulation, the static drop
+(1.996% VDD, 1.976% VSS at the top), flat timing across both levels, the
+tiles' port registers against the top's mean arrival, the clock-pin slew
+and the port skew pass on r21. The hand-off views in ``build/handoff/``
+were built from r19, before the SRAM clock was corrected.

@@ -271,6 +271,16 @@ beside this file give the cause and the fix.
      - 0
      - 172,460 (cells only)
      - r17_top_signoff
+   * - route-top-10
+     - top
+     - r19 with the SRAM read clock fed again, sign-off (SIGNOFF OPEN)
+     - -0.181
+     - -0.181
+     - +0.029
+     - 0
+     - 0
+     - 173,536 (cells only)
+     - r17_top_signoff
    * - eco-1
      - top
      - late change on r16c's routed top, detailed routing stopped

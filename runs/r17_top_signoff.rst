@@ -148,3 +148,64 @@ at every corner (worst setup +0.031 ns at ss, worst hold +0.004 ns at ff in
 shift) and the port registers across the levels (the tiles' column
 registers +0.12 to +0.49 ns after the top's mean at ss). The summed drop
 had no top drop to read.
+
+The SRAM clock fed again (r21)
+------------------------------
+
+r21 tried the tree stage's fix on r19's routed database without a new
+tree: ``flow/sram_clock_refeed.tcl``, run through the repair stage's edit
+hook in a slow session, moved ``sram_clock_buffer5`` from
+``clknet_0_reg_clk`` to ``clknet_3_3_1_clk_regs``, the feed of the same
+SRAM's other clock buffer. A fast session followed, then the finish stage
+and the GDS, each session started by hand with the stage's own variables
+(the run's script is not part of make)::
+
+   sram_clock_refeed: sram_clock_buffer5 moved from clknet_0_reg_clk to clknet_3_3_1_clk_regs
+   repair: before repair after 16 s, setup -0.234 ns, hold 0.209 ns, 85 slew, 0 capacitance violations
+   repair: after repair, before routing after 35 s, setup -0.234 ns, hold 0.290 ns, 58 slew, 0 capacitance violations
+   repair: before repair after 13 s, setup 3.240 ns, hold -0.023 ns, 0 slew, 0 capacitance violations
+
+Sign-off then passed equivalence, the gate-level runs, power and the drop,
+and every hold; what stays open is one setup endpoint and the slew:
+
+::
+
+   SIGNOFF OPEN rsu_top (not signed off): 27 passed; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r19
+     - r21
+   * - setup at ss (ns)
+     - -0.234
+     - -0.181 (one output, scan_out[19])
+   * - hold at ss / tt / ff (ns)
+     - +0.209 / +0.007 / -0.026
+     - +0.325 / +0.095 / +0.029
+   * - slew misses at ss / tt
+     - 85 / 33
+     - 40 / 6
+   * - equivalence, gate-level runs
+     - fail (SRAM clk1)
+     - pass
+   * - power in the workload (mW)
+     - \-
+     - 131.3
+   * - static drop, VDD / VSS (%)
+     - \-
+     - 1.996 / 1.976
+
+The run was signed off twice: first with the pending rows of r19, whose
+equivalence, gate-level, power and drop rows then had nothing under them,
+and again with those rows removed and ``--record``, which gave the verdict
+above. r21 is the best routed top so far, but it was made by hand from
+committed scripts, not by make: the flow now carries the fix in the tree
+stage instead (commit c0c4c7f), which no run has built.
+
+``make -k checks`` on r21's sign-off netlists and parasitics passed every
+own check: scan shift through every chain of both levels, flat timing in
+both modes at every corner (worst setup +0.043 ns at ss, worst hold
++0.042 ns at ff), the tiles' port registers within +0.48 ns of the top's
+mean at ss, and the summed drop (2.004% VDD, 1.984% VSS against 3%).

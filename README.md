@@ -21,11 +21,14 @@ packet and elastic buffers, ring merge, checker, AXI4-Lite register block).
 
 The tile's figures come from run r16a, which built it from scratch at
 commit c4caeeb on a new build machine and signed it off again with the
-figures of its first sign-off (r06). The top's figures come from run r19:
-the top's placement, clock tree and route of r17 (commit d05c8cb) and the
-repair and finish stages of commit 03cb334, signed off with
-`signoff run` and checked with `make -k checks` at that commit. No single
-`make signoff` from a clean checkout has been run on commit 03cb334; r19
+figures of its first sign-off (r06). The top's figures come from run r21:
+the top's placement, clock tree and route of r17 (commit d05c8cb), the
+repair and finish stages of commit 03cb334 (r19), then packet buffer 1's
+SRAM read clock fed again by `flow/sram_clock_refeed.tcl` through the
+repair stage's edit hook, with one slow and one fast repair session and
+the finish stage run by hand at commit de95738, signed off with
+`signoff run` and checked with `make -k checks` there. No single
+`make signoff` from a clean checkout has been run on these commits; r19
 reused the stages of r16a and r17, whose inputs that commit leaves
 unchanged, with one exception made by hand: two later edits of the route
 script change only the top's commands, so the tile's route stage kept its
@@ -39,33 +42,33 @@ estimate.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top -0.234 ns on one endpoint (`scan_out[19]`), +0.038 ns between registers | r16a, r19 |
-| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.209 ns at ss, +0.007 ns at tt, -0.026 ns at ff (36 endpoints, `dc_valid` into the tiles) | r16a, r19 |
-| Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner: setup +0.031 ns at ss, hold +0.004 ns at ff (shift); into the tiles +1.477 ns setup at ss and +0.005 ns hold at ff | r19 |
-| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.308 ns at ss | r16a, r19 |
-| Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers +0.12 to +0.49 ns after the top's mean at ss, +0.13 to +0.33 ns at tt, +0.08 to +0.22 ns at ff; backbone and register-port registers within 0.24 ns | r19 |
-| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 126 ps | r16a, r19 |
-| Slew at ss and tt, capacitance | at most 0.75 ns | tile passes; top 85 pins over at ss (worst 1.505 ns) and 33 at tt, one pin 45.71 fF against 44.87 fF | r19 |
-| Scan shift | 50 ns; every chain in order | top +18.51 ns setup in shift at ss; chains of both levels (4 of 948 in the tile, 20 of up to 531 at the top) shift in order on the final netlists | r19 |
-| Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille) on RTL; the final top netlist fails its gate-level runs (see Status) | bench workload |
-| Hits lost | 0 | 0 on RTL | bench workload |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top -0.181 ns on one endpoint (`scan_out[19]`), all other endpoints met | r16a, r21 |
+| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.325 ns at ss, +0.095 ns at tt, +0.029 ns at ff | r16a, r21 |
+| Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner: setup +0.043 ns at ss, hold +0.042 ns at ff; into the tiles +1.467 ns setup at ss and +0.046 ns hold at ff | r21 |
+| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.294 ns at ss | r16a, r21 |
+| Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers +0.10 to +0.48 ns after the top's mean at ss, +0.12 to +0.33 ns at tt, +0.08 to +0.21 ns at ff | r21 |
+| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 126 ps | r16a, r21 |
+| Slew at ss and tt, capacitance | at most 0.75 ns | tile passes; top 40 pins over at ss (worst 1.313 ns) and 6 at tt; capacitance passes | r21 |
+| Scan shift | 50 ns; every chain in order | top +18.57 ns setup in shift at ss; chains of both levels (4 of 948 in the tile, 20 of up to 531 at the top) shift in order on the final netlists | r21 |
+| Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille); the gate-level runs of both final netlists pass | bench workload, r21 |
+| Hits lost | 0 | 0 | bench workload |
 | West-to-east pass-through without contention | at most 3 cycles | 3 edges for 2- and 16-word packets | bench link |
-| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top not measured on r19 (no activity, see Status); r11 read 1.99% VDD, 1.97% VSS | r16a, r11 |
-| Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r19 |
-| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r16a, r19 |
-| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,706 placed (tile 15,245, top 16,726); 47,031 logic cells at both levels | r16a, r19 |
+| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.996% VDD, 1.976% VSS; sum 2.004% VDD, 1.984% VSS (own check) | r16a, r21 |
+| Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r21 |
+| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r16a, r21 |
+| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,812 placed (tile 15,245, top 16,832); 47,031 logic cells at both levels | r16a, r21 |
 | Column FIFO depth | 1 to 3 | 2 | r01 |
-| Scan chains | at most about 1,000 registers | tile 948, top 531 | r16a, r19 |
-| DRC, LVS, antennas | clean | clean at both levels | r16a, r19 |
-| Equivalence and gate-level simulation | final netlist equals the synthesised one | tile passes; top fails on one SRAM clock input (see Status) | r16a, r19 |
-| Power (workload) | reported | tile 16.39 mW; top not measured on r19; r11 read 130.2 mW with the four tiles | r16a, r11 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL | r16a, r19 |
+| Scan chains | at most about 1,000 registers | tile 948, top 531 | r16a, r21 |
+| DRC, LVS, antennas | clean | clean at both levels | r16a, r21 |
+| Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r16a, r21 |
+| Power (workload) | reported | tile 16.39 mW; top 131.3 mW with the four tiles | r16a, r21 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN (slack, electrical) | r16a, r21 |
 
 The size is above the estimates at both levels. The tile places 15,245
 cells against about 14,000, because scan, the clock tree and the
 resizer's buffers add some 4,700 cells to its 10,565 logic cells. The top
-places 16,726 cells against about 11,000, because its logic is spread
-along a 3.9 mm strip. Of those cells (taps aside, r19), 6,842 are logic,
+places 16,832 cells against about 11,000, because its logic is spread
+along a 3.9 mm strip. Of r19's 16,726 cells (taps aside), 6,842 are logic,
 6,905 are data buffers on the wires between the SRAM row, the channel and
 the south strip, 1,239 are clock buffers and gates, and 1,701 are antenna
 diodes.
@@ -73,8 +76,8 @@ diodes.
 ## Status
 
 The tile is signed off (SIGNOFF PASS, r16a). The top is routed to GDS and
-has a whole sign-off report, but is not signed off: its misses stand in
-`signoff/pending` with their figures and causes. The RTL is frozen
+has a whole sign-off report, SIGNOFF OPEN (r21), but is not signed off:
+its two misses stand in `signoff/pending` with their figures and causes. The RTL is frozen
 (specification, section RTL freeze).
 
 Closed:
@@ -87,16 +90,17 @@ Closed:
   workload is 236 permille
 - the tile routed to GDS and signed off: SIGNOFF PASS (r16a)
 - the top routed to GDS with no global-route overflow and no router
-  violation; DRC, LVS, antennas, routing layers, the power grid, placement
-  (taps included), crossings, structure, parasitics, constraints and
-  exceptions pass at sign-off (r19)
+  violation; at sign-off (r21) every hold, setup between registers,
+  equivalence, gate-level simulation, power (131.3 mW), static drop
+  (1.996% against 2%), DRC, LVS, antennas, routing layers, the power grid,
+  placement (taps included), crossings, structure, parasitics, constraints
+  and exceptions pass
 - the top's clock: clock-pin slew 126 ps at tt against 150 ps, registers on
-  ports within 0.308 ns of their mean at ss against 0.5 ns (r19)
-- setup between registers at every corner, and hold at ss and tt (r19)
-- own checks on the final netlists (r19): flat timing passes in both modes
-  at every corner, the tiles' port registers sit within 0.5 ns of the
-  top's mean at every corner, and every scan chain of both levels shifts in
-  order
+  ports within 0.294 ns of their mean at ss against 0.5 ns (r21)
+- own checks on the final netlists: flat timing passes in both modes at
+  every corner, the tiles' port registers sit within 0.5 ns of the top's
+  mean at every corner, and every scan chain of both levels shifts in
+  order (r21)
 - the flow's timing of the routed top matches sign-off's (r12), and the
   routed repair (`make repair`) runs in the final database in five
   sessions of a few minutes each (r19)
@@ -105,35 +109,30 @@ Closed:
   smallest tile at 125 permille, mutants and coverage pass
 
 Open (in `signoff/pending`, with each attempt in the run records):
-- top equivalence, gate-level simulation, power and static drop: packet
-  buffer 1's SRAM read clock hangs on a leaf of the gated `reg_clk` tree
-  in r19, because the tree stage's leaf filter matched every net ending in
-  `_clk`. The filter is fixed at commit c0c4c7f, which no run has built
-  yet, so the drop and power figures of r19 are missing (r11 read 1.99% and
-  130.2 mW).
-- top setup: -0.234 ns at ss on one output, `u_pkt_buffer2/data_valid_q`
-  to `scan_out[19]` over a 3 mm buffered wire (three attempts: r11, r17,
-  r19)
-- top hold at ff: -0.026 ns on 36 `dc_valid` inputs into the tiles, after
-  the ports' reference moved with the pulled-in port register (r19)
-- top slew: 85 pins over 0.75 ns at ss and 33 at tt, on long repaired nets
-  that carry piles of antenna diodes (three attempts: r11, r17, r19)
-- the own summed drop check, which needs the top's drop (see above)
+- top setup: -0.181 ns at ss on one output, `u_pkt_buffer2/data_valid_q`
+  to `scan_out[19]` over a 3 mm buffered wire (attempts r11, r17, r19,
+  r21)
+- top slew: 40 pins over 0.75 ns at ss and 6 at tt, worst 1.313 ns, on
+  long repaired nets that carry piles of antenna diodes (attempts r11,
+  r17, r19, r21)
+- the tree stage's fix of the SRAM clock feed (commit c0c4c7f) replaces the
+  hand-run edit of r21 in the flow, but no layout has been built with it,
+  so `make signoff` from a clean checkout has not reproduced r21
 - the late change as an ECO (`make eco`): the edit of the routed database
   is built and equivalent to the patched netlist on the legalized
   database, but its detailed routing did not converge (17,900 violations
   after three passes, run record r20), so the ECO has no final database,
   hand-off view or sign-off yet; release 1.0 has not been made
 
+The sign-off tool is `signoff` (installed on the build machine), and only its
+verdict SIGNOFF PASS counts as signed off.
+
 The hand-off views of the tile and of the frozen top (`make handoff-rsu_tile
 handoff-rsu_top`) were built from r19's databases: GDS, LEF, Liberty at
 three corners each written in a session of its own, netlists including the
 flat one, SPEF per corner, SDC per mode and the tile's port budgets. They
-carry r19's misses listed above. The ECO's view waits for the ECO's final
-database.
-
-The sign-off tool is `signoff` (installed on the build machine), and only its
-verdict SIGNOFF PASS counts as signed off.
+carry r19's misses, the SRAM clock among them, and were not built again
+from r21. The ECO's view waits for the ECO's final database.
 
 ## Building and testing
 
