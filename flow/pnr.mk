@@ -76,7 +76,8 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call extract_corner,$(corner))))
 # they are routed: on r17 its hold buffers and diodes left 176 slew misses
 # once routed, against 52 estimated. The last session repairs hold at ff
 # in the shift mode, whose port references differ (r17: -0.047 ns from
-# s_axi_wstrb).
+# s_axi_wstrb). A last slow session repairs slew alone on the routes that
+# the hold sessions left.
 build/rsu_top/6_repair.inputs: SETTINGS = $(OPENROAD_VERSION)
 build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl flow/extract.tcl flow/pnr.mk $(call stage_scripts,rsu_top)
 build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_ss_100C_1v60.spef
@@ -89,7 +90,12 @@ build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_
 	$(call run_stage,rsu_top,repair,6_repair_fast,STAGE_ROLES=fast STAGE_INPUT=6_repair_slow STAGE_OUTPUT=6_repair_fast)
 	$(call run_stage,rsu_top,extract,6_repair_fast_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
 	  ODB=build/rsu_top/6_repair_fast.odb SPEF=build/rsu_top/6_repair_fast_ff_n40C_1v95.spef)
-	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=fast REPAIR_MODE=shift STAGE_INPUT=6_repair_fast STAGE_OUTPUT=6_repair)
+	$(call run_stage,rsu_top,repair,6_repair_shift,STAGE_ROLES=fast REPAIR_MODE=shift STAGE_INPUT=6_repair_fast \
+	  STAGE_OUTPUT=6_repair_shift)
+	$(call run_stage,rsu_top,extract,6_repair_shift_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+	  ODB=build/rsu_top/6_repair_shift.odb SPEF=build/rsu_top/6_repair_shift_ss_100C_1v60.spef)
+	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=slow REPAIR_STEPS=slew STAGE_INPUT=6_repair_shift \
+	  STAGE_OUTPUT=6_repair)
 
 # Timing of a routed top in every mode and corner, one session each, as
 # sign-off times it (make timing-6_repair, timing-final)

@@ -338,7 +338,14 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 if {[info exists ::env(STAGE_EDITS)]} {
   source $::env(STAGE_EDITS)
 }
-if {$stage_roles eq "slow"} {
+set repair_steps [expr {[info exists ::env(REPAIR_STEPS)] ? $::env(REPAIR_STEPS) : "all"}]
+if {$repair_steps eq "slew"} {
+
+  # Repair slew alone at the end. The hold sessions and their antenna
+  # rounds route nets again after the last slow session, and r21 reached
+  # sign-off with 40 pins over the limit at ss.
+  repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+} elseif {$stage_roles eq "slow"} {
   pull_in_late_port_registers 0.4
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
   repair_timing -setup -setup_margin $routed_setup_margin

@@ -91,6 +91,7 @@ set macro_halo 2
 # Scan
 set scan_chains {16 17 18 19}
 set scan_max_length 1000
+set scan_end_at_output 1
 set scan_band 10
 set scan_enable_buffer sky130_fd_sc_hd__buf_6
 set scan_enable_fanout 12

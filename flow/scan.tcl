@@ -39,21 +39,47 @@ proc port_net {name} {
 }
 
 # Cut the flops into vertical strips, one chain each, and snake every strip
-# from south to north in bands, so that each link stays short
+# in bands, so that each link stays short. By default the snake runs from
+# south to north. With scan_end_at_output set, it runs from north to south,
+# and the last band runs toward the scan output pin. There the output path
+# counts from a register clock that is late against the port's reference,
+# and a chain that ended in the north of the merge column missed setup at
+# ss by 0.181 ns over 3 mm to its pin (r21). The input path has the late
+# capture clock on its side, so the long end of such a chain is its input.
 set report [open $results/scan_chains.txt w]
 set band [expr {round($scan_band * $dbu)}]
+set to_output [expr {[info exists scan_end_at_output] && $scan_end_at_output}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set strip [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set index [lindex $scan_chains $chain]
+
+  # Give each band its direction
+  set rows {}
+  set sum_x 0
+  foreach flop $strip {
+    set sum_x [expr {$sum_x + [lindex $flop 1]}]
+    dict set rows [expr {[lindex $flop 2] / $band}] 1
+  }
+  set toward 1
+  if {$to_output} {
+    set port_x [lindex [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] 1]
+    set toward [expr {$port_x < $sum_x / [llength $strip] ? -1 : 1}]
+  }
+  set rank 0
+  foreach row [lsort -integer [dict keys $rows]] {
+    dict set rows $row [expr {$to_output ? ($rank % 2 ? -$toward : $toward) : ($row % 2 ? -1 : 1)}]
+    incr rank
+  }
   set keyed {}
   foreach flop $strip {
     lassign $flop inst x y
     set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $row [expr {[dict get $rows $row] * $x}] $inst]
   }
-  set order [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set order [lsort -integer [expr {$to_output ? "-decreasing" : "-increasing"}] -index 0 \
+    [lsort -integer -index 1 $keyed]]
 
   # Link the chain from its scan input through every flop
-  set index [lindex $scan_chains $chain]
   set net [port_net "scan_in\[$index\]"]
   foreach item $order {
     set inst [lindex $item 2]
