@@ -468,7 +468,10 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr roun
     }
   }
   clear_fillers [dict values $cells] [expr {round([lindex $eco_filler_reach 0] * $dbu)}]
-  repair_antennas $antenna_diode
+
+  # Let the diodes' reroutes end congested, or the detailed router refuses
+  # every guide (DRT-0352, r23)
+  repair_antennas $antenna_diode -allow_congestion
   detailed_route -output_drc $results/${stage_output}_drc.rpt -verbose 1
   puts "repair: antenna round $round done after [expr {[clock seconds] - $start}] s"
 }

@@ -27,3 +27,11 @@ set route_global_again 1
 # data inputs read -0.888 ns at ss on the routed top where the fast corner
 # alone had been repaired (r16).
 set route_hold_repair 1
+
+# Leave the global router more of met4 and met5. The full route after the
+# global part's repairs ended with a total overflow of 680, 550 of it on
+# met5 and 74 on met4 in the channel, where the merge's source data runs
+# east (r22), while met1 to met3 had room.
+foreach layer {met4 met5} {
+  set_global_routing_layer_adjustment $layer 0.1
+}
