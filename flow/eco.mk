@@ -33,7 +33,7 @@ $(ECO)/synth.v: $(ECO)/synth.inputs
 
 # Listings of the frozen and the patched netlist, with the names that the
 # database gives their cells
-eco_listing = LEVEL=rsu_top_eco NETLIST=$(1) LISTING=$@ $(OPENROAD) flow/eco_netlist.tcl > $@.log 2>&1 \
+eco_listing = mkdir -p $(@D); LEVEL=rsu_top_eco NETLIST=$(1) LISTING=$@ $(OPENROAD) flow/eco_netlist.tcl > $@.log 2>&1 \
   || { tail -20 $@.log; exit 1; }; grep '^eco: ' $@.log
 $(ECO)/frozen_cells.txt: build/rsu_top/synth.v flow/eco_netlist.tcl flow/rsu_top_eco.cfg.tcl $(TILE_VIEWS)
 	$(call eco_listing,$<)
