@@ -100,18 +100,46 @@ close $channel
 
 # Place each new cell: a register where the frozen one of its name was, a
 # register new to the design in the room, and logic at the mean of its
-# placed neighbours within the old cells' area, so that it takes the sites
-# that the old logic leaves and the room takes what the change adds. Wide
-# nets (clock, reset, scan enable) say nothing of place.
+# placed neighbours within its own module's old area, so that it takes the
+# sites that the old logic leaves and the room takes what the change adds.
+# Wide nets (clock, reset, scan enable) say nothing of place.
+proc module_of {name} {
+  global eco_modules
+  foreach module $eco_modules {
+    if {[string match "$module/*" $name]} {
+      return $module
+    }
+  }
+  return {}
+}
+
 set new_cells [dict filter $patched_insts script {name entry} {in_modules $name}]
 set room_center [list [expr {($room_x0 + $room_x1) / 2}] [expr {($room_y0 + $room_y1) / 2}]]
-lassign [list $room_x0 $room_y0 $room_x1 $room_y1] area_x0 area_y0 area_x1 area_y1
-dict for {name entry} $old_cells {
-  lassign $entry x y
-  set area_x0 [expr {min($area_x0, $x)}]
-  set area_y0 [expr {min($area_y0, $y)}]
-  set area_x1 [expr {max($area_x1, $x)}]
-  set area_y1 [expr {max($area_y1, $y)}]
+
+# Take a module's area from the 5th to the 95th percentile of its old
+# cells, joined with the room. The three modules' areas joined reached the
+# checker's output registers beside packet buffer 3, and the token state's
+# logic drifted there into the prefetch FIFOs.
+set areas {}
+foreach module $eco_modules {
+  set xs {}
+  set ys {}
+  dict for {name entry} $old_cells {
+    if {[module_of $name] eq $module} {
+      lappend xs [lindex $entry 0]
+      lappend ys [lindex $entry 1]
+    }
+  }
+  if {[llength $xs] == 0} {
+    dict set areas $module [list $room_x0 $room_y0 $room_x1 $room_y1]
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set low [expr {[llength $xs] / 20}]
+  set high [expr {[llength $xs] - 1 - [llength $xs] / 20}]
+  dict set areas $module [list [expr {min([lindex $xs $low], $room_x0)}] [expr {min([lindex $ys $low], $room_y0)}] \
+    [expr {max([lindex $xs $high], $room_x1)}] [expr {max([lindex $ys $high], $room_y1)}]]
 }
 set where {}
 set fixed {}
@@ -158,6 +186,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
       }
     }
     if {$count > 0} {
+      lassign [dict get $areas [module_of $name]] area_x0 area_y0 area_x1 area_y1
       set x [expr {min(max($sum_x / $count, $area_x0), $area_x1)}]
       set y [expr {min(max($sum_y / $count, $area_y0), $area_y1)}]
       dict set next $name [list $x $y]
@@ -370,18 +399,28 @@ foreach name [dict keys $old_cells] {
     }
   }
 }
+# Close the incremental global route that the repair stage opened. It took
+# every wire in the database as a blockage when it opened, and it keeps
+# counting a wire that is removed outside it, so with the old cells' wires
+# gone it would still see their tracks taken.
+global_route -end_incremental -allow_congestion
+
 foreach name [dict keys $old_cells] {
   odb::dbInst_destroy [$block findInst $name]
 }
 set removed_nets 0
+set unwired_nets 0
 dict for {net_name net} $touched_nets {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
     dict unset touched_nets $net_name
     incr removed_nets
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired_nets
   }
 }
-puts "eco: [dict size $old_cells] old cells and $removed_nets nets removed"
+puts "eco: [dict size $old_cells] old cells and $removed_nets nets removed, $unwired_nets nets that lose pins unwired"
 
 # Clear the fillers in the room
 set cleared 0
@@ -430,11 +469,103 @@ dict for {name entry} $new_cells {
   }
   if {[$inst findITerm SCD] ne "NULL"} {
     lappend new_flops $inst
-    [$inst findITerm SCE] connect [$block findNet [nearest_old_net $name $enable_loads]]
   }
 }
 
+# Legalize the new cells with free sites beside each, every other cell
+# locked, and take the padding off again. Their targets gather them at the
+# registers and the room, and without padding the legalizer packed up to 69
+# signal pins into 100 um2 there, where the frozen column has about 40 at
+# most.
+set new_insts [lmap name [dict keys $new_cells] {$block findInst $name}]
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach reach $eco_filler_reach {
+  foreach inst $new_insts {
+    dpl::set_padding_inst $inst $eco_padding $eco_padding
+  }
+  set cleared [clear_fillers $new_insts [expr {round($reach * $dbu)}]]
+  catch {detailed_placement}
+  foreach inst $new_insts {
+    dpl::set_padding_inst $inst 0 0
+  }
+  set failed [catch {check_placement} message]
+  puts "eco: new cells legalized with $eco_padding sites each side, $cleared fillers cleared within $reach um"
+  if {!$failed} {
+    break
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {$failed} {
+  error $message
+}
+
+# Remove the wires of the signal nets that cross a gcell holding a new
+# cell. They were laid where the new cells' pins now are, and the detailed
+# router keeps old wires fixed in its first three passes.
+set gcell [expr {round($gcell_size * $dbu)}]
+set footprint {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  for {set i [expr {[$box xMin] / $gcell}]} {$i <= [$box xMax] / $gcell} {incr i} {
+    for {set j [expr {[$box yMin] / $gcell}]} {$j <= [$box yMax] / $gcell} {incr j} {
+      dict set footprint "$i $j" 1
+    }
+  }
+}
+proc crosses_footprint {net} {
+  global footprint gcell
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set i [expr {[$box xMin] / $gcell}]} {$i <= ([$box xMax] - 1) / $gcell} {incr i} {
+      for {set j [expr {[$box yMin] / $gcell}]} {$j <= ([$box yMax] - 1) / $gcell} {incr j} {
+        if {[dict exists $footprint "$i $j"]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set crossing 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && [crosses_footprint $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr crossing
+  }
+}
+puts "eco: wires of $crossing nets through the [dict size $footprint] gcells of the new cells removed"
+
+# Open the incremental global route again on the tracks that are free now.
+# It routes again only a net whose pins moved, so one pin of each old net
+# without wires is taken off before it opens and put back after.
+set held {}
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength $iterms] == 0 || [llength $iterms] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  $iterm disconnect
+  lappend held $iterm $net
+}
+global_route -start_incremental
+foreach {iterm net} $held {
+  $iterm connect $net
+}
+puts "eco: [expr {[llength $held] / 2}] nets without wires handed to the global router"
+
 # Connect them
+foreach inst $new_flops {
+  [$inst findITerm SCE] connect [$block findNet [nearest_old_net [$inst getName] $enable_loads]]
+}
 set made {}
 dict for {pin_ref target} $connections {
   lassign $pin_ref name pin

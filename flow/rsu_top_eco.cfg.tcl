@@ -9,3 +9,6 @@ set design_json $results/design.json
 
 # Replace these instances whole with the patched netlist's
 set eco_modules {u_ring_merge/u_state_a u_ring_merge/u_state_b u_checker}
+
+# Sites kept free on each side of a new cell when it is legalized
+set eco_padding 2
