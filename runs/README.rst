@@ -291,3 +291,14 @@ beside this file give the cause and the fix.
      - 17,900 (router)
      - \-
      - r20_eco
+   * - eco-2
+     - top
+     - late change on r21's routed top, first session's detailed routing
+       stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5,794 (router)
+     - \-
+     - r22_eco_route
