@@ -299,6 +299,6 @@ beside this file give the cause and the fix.
      - \-
      - \-
      - \-
-     - 5,794 (router)
+     - 5,397 (router)
      - \-
-     - r22_eco_route
+     - r25_eco_route

@@ -1,0 +1,124 @@
+Top rebuilt through make
+========================
+
+Runs: r22 at commit 549eeee, r23 at 994ee7c and r24 at a625214, each with
+``make finish`` on a copy of r21's build folder, whose tile stages and
+synthesis the content stamps kept. OpenROAD sessions used 6 threads, and
+two runs went side by side. The placement trials p1 and p2 ran on their
+own copies with 4 threads.
+
+r22: the tree stage's SRAM fix alone
+------------------------------------
+
+r22 rebuilt the top from its tree stage with the leaf filter of commit
+c0c4c7f, on r17's placement. The route stage's global part failed in the
+full route that follows its repairs::
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 20% to 18%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Run again by hand with ``-allow_congestion``, the same route ended with a
+total overflow of 680, of which 550 on met5, 74 on met4, 54 on met3 and 2
+on met2. Its guides put up to 980 um of met5 on single nets, the merge
+FIFO data of source 1 and the register block's long nets, and most of the
+met5 guides lay in the channel above packet buffers 1 and 2 (x 1,500 to
+1,800 um). met1 to met3 were at 28 to 38% of their capacity.
+
+Placement trials, not adopted
+-----------------------------
+
+The merge column holds the ring merge at about half its area (54,232 um2
+of cells in 115,000 um2), and r21's worst slew pins sit on nets that the
+router took round it. Two placements extended the merge's fence into the
+south strip under packet buffer 3 (680 x 155 um) and lowered the target
+density. Both first failed legalization (DPL-0036), because the scan
+enable tree and the resizer had put 77 and 138 cells over packet buffer
+3's SRAM, far from any free site outside the fence. Moved off the macro,
+they legalized, but the trials did not pay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Densities (design, register block)
+     - Setup at placement (ns)
+     - Extra global-route iterations
+   * - r17 (frozen)
+     - 0.55, 0.50
+     - +2.427
+     - 15
+   * - p1
+     - 0.45, 0.42
+     - -1.841
+     - 17
+   * - p2
+     - 0.38, 0.35
+     - -16.465
+     - not run
+
+In p1 the merge's state logic landed in the south strip, some hundreds of
+micrometres from the output registers at the east edge, behind 14 wire
+buffers. The fence and the densities stay as they were.
+
+r23: scan chains that end at their pins
+---------------------------------------
+
+r21 missed setup at ss on ``scan_out[19]``, whose chain ended in the north
+of the merge column, 2.3 mm from its pin. The scan stage now snakes the
+top's chains from north to south and runs the last band toward the scan
+output pin (``scan_end_at_output``), so the long wire of each chain is on
+its input, where the late capture clock helps. Chain 19 now ends at
+``u_ring_merge/g_source[2].u_fifo/entry_q[150]``. The repair stage gained a
+last slow-corner session that runs ``repair_design`` alone, after the hold
+sessions.
+
+r23 passed the global part (27 extra iterations), but the detailed part
+estimated -1.286 ns, and the routed top read -2.245 ns at ss on
+``u_tile3/scan_out[0]`` to ``scan_out[12]``: the net from ``place11466`` in
+the channel (x 3,418 um) to ``place11465`` in the south strip (x 3,092 um)
+carried 1.05 pF and 6.64 ns of wire, a detour of several millimetres
+round the SRAM row. The repair stage's first session left -1.967 ns and
+then stopped in its first antenna round::
+
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [INFO GRT-0015] Inserted 35 diodes.
+   [ERROR DRT-0352] Input route guides are congested.
+
+``repair_antennas`` had rerouted the diodes' nets without
+``-allow_congestion``, which marks every guide congested, and the
+detailed router then refuses them.
+
+r24: room on met4 and met5
+--------------------------
+
+The top's routing steps now leave the global router 90% of met4 and met5
+instead of 80%, and the repair stage's antenna rounds reroute with
+``-allow_congestion``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global part, extra iterations
+     - Detailed part, extra iterations
+     - Setup, global estimate (ns)
+     - Setup, routed and extracted at ss (ns)
+     - Hold at ss before repair (ns)
+   * - r21 (r17's route)
+     - \-
+     - \-
+     - -0.106
+     - -0.988
+     - -0.779
+   * - r23
+     - 27
+     - 41
+     - -1.286
+     - -2.245
+     - -0.914
+   * - r24
+     - 19
+     - 25
+     - +0.959
+     - +0.313
+     - -0.798
