@@ -416,6 +416,13 @@ if {$failed} {
 check_placement
 global_connect
 
+# Route the changed nets globally before their wires go. The router frees
+# the tracks of a wire only when it removes the wire itself, and with the
+# wires removed first it planned the rerouted nets round tracks that were
+# in fact free. On r24 setup at ss fell from +0.313 and +0.325 ns, timed
+# before the slow sessions' routing, to -0.886 and -0.556 ns once routed.
+global_route -end_incremental -allow_congestion
+
 # Drop the wires of every net whose pins changed or moved. The other nets
 # keep their wires, and the detailed router leaves them alone in its first
 # passes.
@@ -453,7 +460,6 @@ foreach net [dict values $touched] {
 puts "repair: [llength $moved] cells placed or moved, [dict size $touched] nets to route again"
 
 # Route the touched nets
-global_route -end_incremental -allow_congestion
 puts "repair: [count_unrouted] nets without wires before detailed routing"
 detailed_route -output_drc $results/${stage_output}_drc.rpt -verbose 1
 puts "repair: detailed routing done after [expr {[clock seconds] - $start}] s"
