@@ -122,3 +122,66 @@ instead of 80%, and the repair stage's antenna rounds reroute with
      - +0.959
      - +0.313
      - -0.798
+
+r24 went through the repair stage's six sessions and the finish stage.
+Each slow session repaired setup on nets timed without wires, and their
+routes gave it back: setup at ss read +0.313 ns before the first
+session's routing and -0.886 ns after it, +0.325 ns before the second's
+and -0.556 ns after it. The last session, ``repair_design`` alone, spent
+35 minutes in the detailed router on 53 nets, most of it on its last one
+or two violations. Sign-off of r24 at a625214:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r21
+     - r24
+   * - Setup at ss, func
+     - -0.181 ns, 1 endpoint (``scan_out[19]``)
+     - -0.659 ns, 7 endpoints, worst ``core_reset_n_q`` to
+       ``u_ring_merge/g_source[0].u_fifo/head_data_q[15]``
+   * - Output setup at ss
+     - -0.181 ns
+     - passes
+   * - Hold, worst of all corners and modes
+     - +0.029 ns
+     - +0.031 ns (ff, shift)
+   * - Slew over 0.75 ns at ss, tt, ff
+     - 40, 6, 0 pins, worst 1.313 ns
+     - 167, 37, 11 pins, worst 3.03 ns at
+       ``u_ring_merge/g_source[1].u_fifo/entry_q[146]``
+   * - Capacitance
+     - passes
+     - 1 pin, ``u_ring_merge/g_source[0].u_fifo/wire17879`` 223.6 fF
+       against 181.3 fF
+   * - Registers on ports, spread at ss
+     - 0.294 ns
+     - 0.453 ns
+   * - Clock-pin slew at tt
+     - 126 ps
+     - 136 ps
+   * - Power, static drop
+     - 131.3 mW, 1.996%
+     - 131.1 mW, 1.994%
+   * - Verdict
+     - SIGNOFF OPEN
+     - SIGNOFF FAIL: ``record`` fails on setup, -0.659 ns against the
+       recorded -0.181 ns
+
+Every other check passed on r24: equivalence, gate-level runs, DRC, LVS,
+antennas, routing, the grid and the bench among them. The scan chains'
+new order closed the output paths, and the detours of the repair stage's
+rerouted nets opened new misses in the merge.
+
+r26: the repair stage's global route before the wires go
+--------------------------------------------------------
+
+The repair stage removed the wires of the nets that it had changed before
+it ended its incremental global route. The router frees the tracks of a
+wire only when it removes the wire itself, so each reroute was planned
+round tracks that were in fact free, and the detailed router followed
+those detours. The stage now ends the incremental global route first and
+removes the remaining touched wires after it. r26 runs the repair stage
+again from r24's route with that order (commit b00876f). After its first
+session setup at ss read +0.041 ns, where r24 read -0.886 ns.
