@@ -281,6 +281,37 @@ beside this file give the cause and the fix.
      - 0
      - 173,536 (cells only)
      - r17_top_signoff
+   * - route-top-11
+     - top
+     - r17's placement, tree stage of c0c4c7f; global part's full route
+       failed
+     - \-
+     - \-
+     - \-
+     - GRT-0116, total 680 (met5 550)
+     - \-
+     - \-
+     - r22_top_rebuild
+   * - route-top-12
+     - top
+     - scan chains ending at their pins; repair stopped (DRT-0352)
+     - -2.245 (routed, before repair)
+     - \-
+     - -0.914 (ss, before repair)
+     - 0
+     - \-
+     - \-
+     - r22_top_rebuild
+   * - route-top-13
+     - top
+     - met4 and met5 at 0.1; GDS and sign-off (SIGNOFF FAIL)
+     - -0.659
+     - -1.888
+     - +0.031 (ff, shift)
+     - 0
+     - 0
+     - 173,458 (cells only)
+     - r22_top_rebuild
    * - eco-1
      - top
      - late change on r16c's routed top, detailed routing stopped
