@@ -21,48 +21,54 @@ packet and elastic buffers, ring merge, checker, AXI4-Lite register block).
 
 The tile's figures come from run r16a, which built it from scratch at
 commit c4caeeb on a new build machine and signed it off again with the
-figures of its first sign-off (r06). The top's figures come from run r21:
-the top's placement, clock tree and route of r17 (commit d05c8cb), the
-repair and finish stages of commit 03cb334 (r19), then packet buffer 1's
-SRAM read clock fed again by `flow/sram_clock_refeed.tcl` through the
-repair stage's edit hook, with one slow and one fast repair session and
-the finish stage run by hand at commit de95738, signed off with
-`signoff run` and checked with `make -k checks` there. No single
-`make signoff` from a clean checkout has been run on these commits; r19
-reused the stages of r16a and r17, whose inputs that commit leaves
-unchanged, with one exception made by hand: two later edits of the route
-script change only the top's commands, so the tile's route stage kept its
-database and its content stamp was refreshed. r19's finish stage rewrote
-the tile's final database byte for byte, and the tile's GDS is the one
-signed off in r16a, because KLayout stamps each stream with its time.
-Commit c0c4c7f and later change the top's tree stage and the repair stage
-again, and have not been run through layout. SRAM timing and power rest on
-the kit's typical-only view, so every figure that involves an SRAM is an
-estimate.
+figures of its first sign-off (r06); `signoff run --release` passed on it
+at commit 6ca2d25. The top's figures come from run r21, the best routed
+top so far: the top's placement, clock tree and route of r17 (commit
+d05c8cb), the repair and finish stages of commit 03cb334 (r19), then
+packet buffer 1's SRAM read clock fed again by `flow/sram_clock_refeed.tcl`
+through the repair stage's edit hook, with one slow and one fast repair
+session and the finish stage run by hand at commit de95738, signed off
+with `signoff run` and checked with `make -k checks` there. r21 is not
+what the flow builds today.
+
+The top built by `make finish` at commit a625214 is r24, whose stages ran
+on a copy of r21's build folder, the tile and synthesis kept by their
+content stamps, the top from its floorplan. Its own sign-off is SIGNOFF
+FAIL (setup -0.659 ns at ss on 7 merge endpoints, 167 slew pins at ss,
+one capacitance pin, and the `record` check on setup), and its figures
+are given beside r21's below. r26 runs r24's repair stage again with the
+repair fix of commit b00876f, and had not finished when these figures
+were written. The runs r22 to r26 are in `runs/r22_top_rebuild.rst`. The
+tile's route stage kept its database across these runs because the scan
+stage's new order applies to the top alone; its content stamp was
+refreshed by hand, and the tile's GDS is the one signed off in r16a,
+because KLayout stamps each stream with its time. SRAM timing and power
+rest on the kit's typical-only view, so every figure that involves an
+SRAM is an estimate.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top -0.181 ns on one endpoint (`scan_out[19]`), all other endpoints met | r16a, r21 |
-| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.325 ns at ss, +0.095 ns at tt, +0.029 ns at ff | r16a, r21 |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top -0.181 ns on one endpoint (`scan_out[19]`), all other endpoints met; r24 -0.659 ns on 7 merge endpoints, every output met | r16a, r21, r24 |
+| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.325 ns at ss, +0.095 ns at tt, +0.029 ns at ff; r24 +0.154, +0.075 and +0.031 ns | r16a, r21, r24 |
 | Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner: setup +0.043 ns at ss, hold +0.042 ns at ff; into the tiles +1.467 ns setup at ss and +0.046 ns hold at ff | r21 |
-| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.294 ns at ss | r16a, r21 |
+| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.294 ns at ss; r24 0.453 ns | r16a, r21, r24 |
 | Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers +0.10 to +0.48 ns after the top's mean at ss, +0.12 to +0.33 ns at tt, +0.08 to +0.21 ns at ff | r21 |
-| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 126 ps | r16a, r21 |
-| Slew at ss and tt, capacitance | at most 0.75 ns | tile passes; top 40 pins over at ss (worst 1.313 ns) and 6 at tt; capacitance passes | r21 |
+| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 126 ps; r24 136 ps | r16a, r21, r24 |
+| Slew at ss and tt, capacitance | at most 0.75 ns | tile passes; top 40 pins over at ss (worst 1.313 ns) and 6 at tt, capacitance passes; r24 167 pins at ss (worst 3.03 ns), 37 at tt, 11 at ff, one capacitance pin | r21, r24 |
 | Scan shift | 50 ns; every chain in order | top +18.57 ns setup in shift at ss; chains of both levels (4 of 948 in the tile, 20 of up to 531 at the top) shift in order on the final netlists | r21 |
 | Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille); the gate-level runs of both final netlists pass | bench workload, r21 |
 | Hits lost | 0 | 0 | bench workload |
 | West-to-east pass-through without contention | at most 3 cycles | 3 edges for 2- and 16-word packets | bench link |
-| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.996% VDD, 1.976% VSS; sum 2.004% VDD, 1.984% VSS (own check) | r16a, r21 |
+| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.996% VDD, 1.976% VSS; sum 2.004% VDD, 1.984% VSS (own check); r24 1.994% | r16a, r21, r24 |
 | Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r21 |
 | Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r16a, r21 |
-| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,812 placed (tile 15,245, top 16,832); 47,031 logic cells at both levels | r16a, r21 |
+| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,812 placed (tile 15,245, top 16,832); 47,031 logic cells at both levels; r24 top 17,016 | r16a, r21, r24 |
 | Column FIFO depth | 1 to 3 | 2 | r01 |
 | Scan chains | at most about 1,000 registers | tile 948, top 531 | r16a, r21 |
 | DRC, LVS, antennas | clean | clean at both levels | r16a, r21 |
 | Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r16a, r21 |
-| Power (workload) | reported | tile 16.39 mW; top 131.3 mW with the four tiles | r16a, r21 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN (slack, electrical) | r16a, r21 |
+| Power (workload) | reported | tile 16.39 mW; top 131.3 mW with the four tiles; r24 131.1 mW | r16a, r21, r24 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, also with `--release`; top SIGNOFF OPEN (slack, electrical); r24 SIGNOFF FAIL (slack, electrical, record) | r16a, r21, r24 |
 
 The size is above the estimates at both levels. The tile places 15,245
 cells against about 14,000, because scan, the clock tree and the
@@ -77,8 +83,9 @@ diodes.
 
 The tile is signed off (SIGNOFF PASS, r16a). The top is routed to GDS and
 has a whole sign-off report, SIGNOFF OPEN (r21), but is not signed off:
-its two misses stand in `signoff/pending` with their figures and causes. The RTL is frozen
-(specification, section RTL freeze).
+its two misses stand in `signoff/pending` with their figures and causes.
+The top that the flow builds today, r24, reaches GDS with SIGNOFF FAIL.
+The RTL is frozen (specification, section RTL freeze).
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
@@ -102,27 +109,34 @@ Closed:
   mean at every corner, and every scan chain of both levels shifts in
   order (r21)
 - the flow's timing of the routed top matches sign-off's (r12), and the
-  routed repair (`make repair`) runs in the final database in five
-  sessions of a few minutes each (r19)
+  routed repair (`make repair`) reroutes only the nets that it changes
+  (r19, r24)
 - the late change: its review rows, RTL, bench and model as a patch in
   `eco/`; on the patched RTL the bench passes with upstream at 500 and the
   smallest tile at 125 permille, mutants and coverage pass
 
 Open (in `signoff/pending`, with each attempt in the run records):
-- top setup: -0.181 ns at ss on one output, `u_pkt_buffer2/data_valid_q`
-  to `scan_out[19]` over a 3 mm buffered wire (attempts r11, r17, r19,
-  r21)
-- top slew: 40 pins over 0.75 ns at ss and 6 at tt, worst 1.313 ns, on
-  long repaired nets that carry piles of antenna diodes (attempts r11,
-  r17, r19, r21)
-- the tree stage's fix of the SRAM clock feed (commit c0c4c7f) replaces the
-  hand-run edit of r21 in the flow, but no layout has been built with it,
-  so `make signoff` from a clean checkout has not reproduced r21
-- the late change as an ECO (`make eco`): the edit of the routed database
-  is built and equivalent to the patched netlist on the legalized
-  database, but its detailed routing did not converge (17,900 violations
-  after three passes, run record r20), so the ECO has no final database,
-  hand-off view or sign-off yet; release 1.0 has not been made
+- top setup: -0.181 ns at ss on one output in r21; in the make-built r24
+  the outputs pass, because each scan chain now ends beside its pin, and
+  -0.659 ns stands on 7 endpoints in the merge, where the repair stage's
+  rerouted nets detoured (attempts r11, r17, r19, r21, r24)
+- top slew: 40 pins over 0.75 ns at ss in r21, 167 in r24, worst 3.03 ns,
+  on the same detoured nets (attempts r11, r17, r19, r21, r24)
+- the cause found in r24: the repair stage removed the changed nets' wires
+  before its global route ended, so the router planned round tracks that
+  were free. Commit b00876f ends the global route first; its run, r26, had
+  read +0.041 ns after its first session and had not finished when these
+  notes were written
+- `make signoff` from a clean checkout has not been run; r22 to r26 reused
+  the stages of earlier builds through their content stamps
+- the late change as an ECO (`make eco`): the edit is built and equivalent
+  to the patched netlist on the legalized database (r20), and the edit now
+  frees the old cells' tracks and spreads the new cells (r25), but its
+  first session's detailed routing still stalls, at 5,397 violations on
+  r21's top and 7,876 after three passes on r24's, so the ECO has no final
+  database, hand-off view or sign-off
+- release 1.0 has not been made: `signoff run --release` passes on the
+  tile and was not run on the top or the ECO, which are not signed off
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
 verdict SIGNOFF PASS counts as signed off.
@@ -146,7 +160,7 @@ simulation, and ends with a line `N passed, N failed`.
 |---|---|
 | `make synth` | synthesis of both levels (`build/<level>/synth.v`) |
 | `make place`, `make cts`, `make route`, `make finish` | layout stages, each from the previous stage's database |
-| `make repair` | incremental repair of the routed top on its extracted parasitics: slew, setup and hold at ss twice, then hold at ff in the func and the shift mode, rerouting only the changed nets |
+| `make repair` | incremental repair of the routed top on its extracted parasitics: slew, setup and hold at ss twice, hold at ff in the func and the shift mode, then slew alone at ss, rerouting only the changed nets |
 | `make timing-STAGE` | the routed top's timing (for example `timing-final`) in every mode and corner, one session each, as sign-off times it |
 | `make views` | the tile's LEF and Liberty for the top |
 | `make handoff` | hand-off views of the tile, the top and the ECO top in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC, tile port budgets) |
