@@ -135,10 +135,18 @@ removed only 18% and then 7% in 15 minutes a pass, mostly shorts on met1
 (2,619 after the fourth pass) and met2 (948). Where these markers lie was
 not read, because the session was stopped before it wrote its report.
 
-The repair stage has the same order for its own edits: it removes the
-wires of the nets it changed before it closes the router's session, so
-their tracks stay blocked too. On the frozen top this costs little,
-because the stage routes about 84 nets again (r20).
+The repair stage had the same order for its own edits: it removed the
+wires of the nets it changed before it closed the router's session, so
+their tracks stayed blocked too. On the frozen top that cost more than
+expected: its rerouted nets detoured, and setup at ss fell by up to
+1.2 ns once they were routed (r24 in the record of the top's rebuild).
+Commit b00876f closes the session first.
+
+The same edit, ``make eco`` at commit 6ca2d25, ran on r24's final
+database with 4 threads, the frozen top's files held as built. Its first
+session's detailed router gave 15,624, 8,651 and 7,876 violations after
+its first three passes (7.1, 6.8 and 4.9 minutes), and was stopped there
+to free the machine.
 
 Not run
 -------
