@@ -333,3 +333,14 @@ beside this file give the cause and the fix.
      - 5,397 (router)
      - \-
      - r25_eco_route
+   * - eco-3
+     - top
+     - late change on r24's routed top, first session's detailed routing
+       stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,876 (router)
+     - \-
+     - r25_eco_route
