@@ -377,7 +377,8 @@ The unit has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``,
 tile *i* on bits 4 *i* to 4 *i* + 3 and the top's registers on bits 16 to 19,
 with at most 948 registers in a chain (r11). Each tile's eight pins sit on
 the south edge under the SRAM gap below that tile, and the top's own beside
-the register port. Shift at 20 MHz with ``scan_en`` high. The register clock
+the register port. Each of the top's four chains ends at the register
+nearest its output pin. Shift at 20 MHz with ``scan_en`` high. The register clock
 gate passes every ``clk`` edge in ``shift``, so all registers shift on
 ``clk``. Hold ``scan_en`` low in functional operation and in capture.
 ``tile_id`` is tied inside the unit (0 to 3 on ``u_tile0`` to ``u_tile3``),
@@ -519,20 +520,23 @@ Open misses
 
 .. note::
 
-   This list is that of r21. The unit is not signed off while it has an
-   entry.
+   This list is that of r21, with the top that the flow now builds (r24)
+   beside it. The unit is not signed off while it has an entry.
 
 * Setup at ss_100C_1v60: -0.181 ns on one output, from
   ``u_pkt_buffer2/data_valid_q`` to ``scan_out[19]`` (r21). In the shift
-  mode the same path has 18.57 ns to spare.
+  mode the same path has 18.57 ns to spare. The flow now ends each of the
+  top's chains beside its output pin, and on r24 every output passes,
+  but 7 register paths in the merge miss by up to 0.659 ns.
 * Slew: 40 pins over 0.75 ns at ss_100C_1v60 and 6 at tt_025C_1v80, worst
-  1.313 ns (r21).
+  1.313 ns (r21); 167, 37 and 11 pins at ss, tt and ff, worst 3.03 ns, and
+  one capacitance pin on r24.
 * r21's SRAM clock feed was corrected by an edit run by hand on r19's
   routed top. The flow now makes the same correction in its tree stage,
-  but no layout has been built with it.
+  and r24 was built with it.
 * The late change is built as an ECO script (``make eco``), but its
-  detailed routing did not converge (run record r20), so it has no
-  hand-off view and no sign-off.
+  detailed routing does not converge yet (run records r20 and r25), so it
+  has no hand-off view and no sign-off.
 
 Hold at every corner, equivalence, gate-level simulation, the static drop
 (1.996% VDD, 1.976% VSS at the top), flat timing across both levels, the
