@@ -377,8 +377,8 @@ The unit has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``,
 tile *i* on bits 4 *i* to 4 *i* + 3 and the top's registers on bits 16 to 19,
 with at most 948 registers in a chain (r11). Each tile's eight pins sit on
 the south edge under the SRAM gap below that tile, and the top's own beside
-the register port. Each of the top's four chains ends at the register
-nearest its output pin. Shift at 20 MHz with ``scan_en`` high. The register clock
+the register port. Each of the top's four chains ends in the southern
+band of its strip, on the side of its output pin. Shift at 20 MHz with ``scan_en`` high. The register clock
 gate passes every ``clk`` edge in ``shift``, so all registers shift on
 ``clk``. Hold ``scan_en`` low in functional operation and in capture.
 ``tile_id`` is tied inside the unit (0 to 3 on ``u_tile0`` to ``u_tile3``),
