@@ -185,3 +185,7 @@ those detours. The stage now ends the incremental global route first and
 removes the remaining touched wires after it. r26 runs the repair stage
 again from r24's route with that order (commit b00876f). After its first
 session setup at ss read +0.041 ns, where r24 read -0.886 ns.
+
+.. figure:: rsu_top_route_r24.png
+
+   r24's routed top, written by the finish stage's picture script.
