@@ -174,6 +174,10 @@ antennas, routing, the grid and the bench among them. The scan chains'
 new order closed the output paths, and the detours of the repair stage's
 rerouted nets opened new misses in the merge.
 
+.. figure:: rsu_top_route_r24.png
+
+   r24's routed top, written by the finish stage's picture script.
+
 r26: the repair stage's global route before the wires go
 --------------------------------------------------------
 
@@ -186,6 +190,42 @@ removes the remaining touched wires after it. r26 runs the repair stage
 again from r24's route with that order (commit b00876f). After its first
 session setup at ss read +0.041 ns, where r24 read -0.886 ns.
 
-.. figure:: rsu_top_route_r24.png
+After its second slow session (``6_repair_slow``) r26 was timed at ss in
+the ``func`` mode with ``flow/timing.tcl`` on its own extraction:
 
-   r24's routed top, written by the finish stage's picture script.
+.. list-table::
+   :header-rows: 1
+
+   * - After the second slow session
+     - r24
+     - r26
+   * - Setup at ss
+     - -0.556 ns
+     - -0.234 ns
+   * - Pins over the 0.75 ns slew limit (flow's count)
+     - 179
+     - 173
+   * - Worst slew
+     - 3.036 ns
+     - 2.969 ns
+
+The worst setup path is the same in both, ``core_reset_n_q`` to
+``u_ring_merge/g_source[0].u_fifo/head_data_q[15]``, through
+``wire17587``, a ``clkbuf_2`` that drives 0.198 pF from (1,885, 167) to
+(2,304, 594) um. The worst slew is on ``u_ring_merge/g_source[1].u_fifo/net17353``,
+from a ``buf_16`` at (3,433, 108) under packet buffer 3 to eight FIFO
+entries at (3,702 to 3,709, 301 to 322) um: 0.551 pF of wire for a span
+of 470 um. ``repair_design`` sizes and buffers a net by the span of its
+pins, so it leaves such detoured nets as they are, and both nets came
+through every session of r24 and r26 unchanged. The repair fix lowers the
+loss of each session but does not remove these detours, which lie round
+the lower merge column and packet buffer 3's corner, where the ECO's
+shorts lie too (r25).
+
+Not run
+-------
+
+r26's fast, shift and slew sessions, its finish stage and its sign-off
+had not finished when this record was written. ``make -k checks`` was not
+run on r24. ``make signoff`` from a clean checkout was not run. The
+hand-off views were not built again from r24.
