@@ -216,8 +216,8 @@ The worst setup path is the same in both, ``core_reset_n_q`` to
 from a ``buf_16`` at (3,433, 108) under packet buffer 3 to eight FIFO
 entries at (3,702 to 3,709, 301 to 322) um: 0.551 pF of wire for a span
 of 470 um. ``repair_design`` sizes and buffers a net by the span of its
-pins, so it leaves such detoured nets as they are, and both nets came
-through every session of r24 and r26 unchanged. The repair fix lowers the
+pins, so it leaves such detoured nets as they are. The same path and the
+same slew pins are the worst of r24's sign-off. The repair fix lowers the
 loss of each session but does not remove these detours, which lie round
 the lower merge column and packet buffer 3's corner, where the ECO's
 shorts lie too (r25).
