@@ -174,6 +174,14 @@ antennas, routing, the grid and the bench among them. The scan chains'
 new order closed the output paths, and the detours of the repair stage's
 rerouted nets opened new misses in the merge.
 
+``make -k checks`` on r24's signed-off netlists: every scan chain of both
+levels shifts in order; flat timing fails at ss in ``func`` on the
+sign-off's path (-0.659 ns) and passes in the five other mode and corner
+pairs, with hold into the tiles at +0.008 ns at ff; the tiles' column
+registers sit from -0.09 to +0.31 ns of the top's mean at ss, within
+0.5 ns at every corner; the summed drop is 2.003% on VDD and 1.982% on
+VSS.
+
 .. figure:: rsu_top_route_r24.png
 
    r24's routed top, written by the finish stage's picture script.
@@ -226,6 +234,5 @@ Not run
 -------
 
 r26's fast, shift and slew sessions, its finish stage and its sign-off
-had not finished when this record was written. ``make -k checks`` was not
-run on r24. ``make signoff`` from a clean checkout was not run. The
+had not finished when this record was written. ``make signoff`` from a clean checkout was not run. The
 hand-off views were not built again from r24.
