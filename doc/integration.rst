@@ -395,7 +395,10 @@ with one thread each, so run ``make -j4 handoff`` to build four at a time.
 If ``build/`` holds databases copied from another run, ``make
 handoff-as-built`` takes the layout files and the tile's flow views as they
 stand and runs no layout stage. The hand-off views of r11's tile and frozen
-top took 24 s and 53 s with ``-j4``.
+top took 24 s and 53 s with ``-j4``. The latest views are those of the
+tile and of r24's top, built with ``make -j3 handoff-as-built`` at commit
+a625214 in about four minutes. They carry r24's misses (see `Open
+misses`_), and the tile budgets above are still r11's.
 
 .. list-table::
    :header-rows: 1

@@ -141,12 +141,13 @@ Open (in `signoff/pending`, with each attempt in the run records):
 The sign-off tool is `signoff` (installed on the build machine), and only its
 verdict SIGNOFF PASS counts as signed off.
 
-The hand-off views of the tile and of the frozen top (`make handoff-rsu_tile
-handoff-rsu_top`) were built from r19's databases: GDS, LEF, Liberty at
-three corners each written in a session of its own, netlists including the
-flat one, SPEF per corner, SDC per mode and the tile's port budgets. They
-carry r19's misses, the SRAM clock among them, and were not built again
-from r21. The ECO's view waits for the ECO's final database.
+The hand-off views of the tile and of the frozen top (`make -j3
+handoff-as-built HANDOFF_VIEWS="rsu_tile rsu_top"`) were built from r24's
+databases at commit a625214: GDS, LEF, Liberty at three corners each
+written in a session of its own, netlists including the flat one (linked
+with four tiles and 324,923 leaf instances), SPEF per corner, SDC per mode
+and the tile's port budgets. They carry r24's misses. The ECO's view waits
+for the ECO's final database.
 
 ## Building and testing
 
