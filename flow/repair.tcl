@@ -473,7 +473,9 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr roun
       dict set cells [[$iterm getInst] getName] [$iterm getInst]
     }
   }
-  clear_fillers [dict values $cells] [expr {round([lindex $eco_filler_reach 0] * $dbu)}]
+  # Clear the widest window, because within 10 um repair_antennas found no
+  # site for a diode on r26 and stopped the stage (DPL-0036)
+  clear_fillers [dict values $cells] [expr {round([lindex $eco_filler_reach end] * $dbu)}]
 
   # Let the diodes' reroutes end congested, or the detailed router refuses
   # every guide (DRT-0352, r23)
