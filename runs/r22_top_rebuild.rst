@@ -230,9 +230,28 @@ loss of each session but does not remove these detours, which lie round
 the lower merge column and packet buffer 3's corner, where the ECO's
 shorts lie too (r25).
 
+r26's fast session finished (hold at ff +0.030 ns timed before its
+routing). Its shift session then stopped in its first antenna round::
+
+   [INFO DPL-0035]  ANTENNA_1674
+   [ERROR DPL-0036] Detailed placement failed.
+
+``repair_antennas`` found no site for one diode within the 10 um of
+fillers cleared round the rerouted nets' cells. Commit c0011ed clears the
+widest window (60 um) before each antenna round instead. It has not been
+run.
+
+Sign-off with ``--release``
+---------------------------
+
+``signoff run --release`` passed on the tile (SIGNOFF PASS, 29 passed) at
+commit 6ca2d25. On r24's top at commit a625214 it gave SIGNOFF FAIL, with
+27 checks passed and ``slack``, ``electrical`` and ``record`` failed, the
+same as the run without ``--release``.
+
 Not run
 -------
 
-r26's fast, shift and slew sessions, its finish stage and its sign-off
-had not finished when this record was written. ``make signoff`` from a clean checkout was not run. The
+r26's shift and slew sessions, its finish stage and its sign-off did not
+run. ``make signoff`` from a clean checkout was not run. The
 hand-off views were not built again from r24.

@@ -124,9 +124,12 @@ Open (in `signoff/pending`, with each attempt in the run records):
   on the same detoured nets (attempts r11, r17, r19, r21, r24)
 - the cause found in r24: the repair stage removed the changed nets' wires
   before its global route ended, so the router planned round tracks that
-  were free. Commit b00876f ends the global route first; its run, r26, had
-  read +0.041 ns after its first session and had not finished when these
-  notes were written
+  were free. Commit b00876f ends the global route first. Its run, r26,
+  read -0.234 ns at ss after its second slow session, where r24 read
+  -0.556 ns, but the same few nets still detour round the lower merge
+  column, and repair_design, which sizes by the pins' span, leaves them.
+  r26 stopped in its shift session when no site was found for a diode;
+  commit c0011ed widens the cleared window and has not been run
 - `make signoff` from a clean checkout has not been run; r22 to r26 reused
   the stages of earlier builds through their content stamps
 - the late change as an ECO (`make eco`): the edit is built and equivalent
@@ -135,8 +138,7 @@ Open (in `signoff/pending`, with each attempt in the run records):
   first session's detailed routing still stalls, at 5,397 violations on
   r21's top and 7,876 after three passes on r24's, so the ECO has no final
   database, hand-off view or sign-off
-- release 1.0 has not been made: `signoff run --release` passes on the
-  tile and was not run on the top or the ECO, which are not signed off
+- release 1.0 has not been made (see below)
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
 verdict SIGNOFF PASS counts as signed off.
@@ -148,6 +150,28 @@ written in a session of its own, netlists including the flat one (linked
 with four tiles and 324,923 leaf instances), SPEF per corner, SDC per mode
 and the tile's port budgets. They carry r24's misses. The ECO's view waits
 for the ECO's final database.
+
+## Release 1.0
+
+Release 1.0 has not been made, because the top and the ECO are not signed
+off. `signoff run --release` was run on the tile at commit 6ca2d25 and
+gave SIGNOFF PASS, and on r24's top at commit a625214, where it gave
+SIGNOFF FAIL on `slack`, `electrical` and `record`. The ECO has no final
+database, so its configuration was not run. `make signoff` from a clean
+checkout was not run. What stays open is listed under Status: the top's
+setup and slew on nets that the router takes round the lower merge column,
+and the ECO's detailed routing in the same area.
+
+| Target | Frozen top (r24, make-built) | Frozen top (r21, best) | ECO |
+|---|---|---|---|
+| Setup at ss | -0.659 ns, 7 endpoints | -0.181 ns, 1 endpoint | not built |
+| Hold, worst | +0.031 ns | +0.029 ns | not built |
+| Slew over 0.75 ns at ss | 167 pins | 40 pins | not built |
+| Power | 131.1 mW | 131.3 mW | not built |
+| Static drop | 1.994% | 1.996% | not built |
+| Bench upstream share | 236 permille | 236 permille | 500 permille (patched RTL) |
+| Bench smallest tile share | | | 125 permille (patched RTL) |
+| Sign-off | SIGNOFF FAIL | SIGNOFF OPEN | not run |
 
 ## Building and testing
 
