@@ -312,6 +312,17 @@ beside this file give the cause and the fix.
      - 0
      - 173,458 (cells only)
      - r22_top_rebuild
+   * - route-top-14
+     - top
+     - r24's route, repair stage with the global route before the wires
+       go; stopped in its shift session (DPL-0036)
+     - -0.234 (after the second slow session)
+     - \-
+     - +0.030 (ff, before the fast session's routing)
+     - 0
+     - \-
+     - \-
+     - r22_top_rebuild
    * - eco-1
      - top
      - late change on r16c's routed top, detailed routing stopped

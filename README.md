@@ -170,7 +170,7 @@ and the ECO's detailed routing in the same area.
 | Power | 131.1 mW | 131.3 mW | not built |
 | Static drop | 1.994% | 1.996% | not built |
 | Bench upstream share | 236 permille | 236 permille | 500 permille (patched RTL) |
-| Bench smallest tile share | | | 125 permille (patched RTL) |
+| Bench smallest tile share | not measured | not measured | 125 permille (patched RTL) |
 | Sign-off | SIGNOFF FAIL | SIGNOFF OPEN | not run |
 
 ## Building and testing
