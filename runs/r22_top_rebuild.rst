@@ -228,7 +228,14 @@ pins, so it leaves such detoured nets as they are. The same path and the
 same slew pins are the worst of r24's sign-off. The repair fix lowers the
 loss of each session but does not remove these detours, which lie round
 the lower merge column and packet buffer 3's corner, where the ECO's
-shorts lie too (r25).
+shorts lie too (r25). The detour is the global router's own: the guide
+of ``net17353`` in r26's database spans 3,574 um, from x 2,905 to 3,892 um
+and from y 104 up to 1,035 um, through the SRAM gap west of packet buffer
+3, along the channel and over the tiles on met5, and back down the merge
+column, where a direct route would run 470 um along the south strip and up
+the column. The lower merge column has no track left for it, so the next
+step is room there: fewer nets through the column's foot, or more of its
+tracks, rather than another repair.
 
 r26's fast session finished (hold at ff +0.030 ns timed before its
 routing). Its shift session then stopped in its first antenna round::
