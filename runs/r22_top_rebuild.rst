@@ -229,13 +229,16 @@ same slew pins are the worst of r24's sign-off. The repair fix lowers the
 loss of each session but does not remove these detours, which lie round
 the lower merge column and packet buffer 3's corner, where the ECO's
 shorts lie too (r25). The detour is the global router's own: the guide
-of ``net17353`` in r26's database spans 3,574 um, from x 2,905 to 3,892 um
-and from y 104 up to 1,035 um, through the SRAM gap west of packet buffer
-3, along the channel and over the tiles on met5, and back down the merge
-column, where a direct route would run 470 um along the south strip and up
-the column. The lower merge column has no track left for it, so the next
-step is room there: fewer nets through the column's foot, or more of its
-tracks, rather than another repair.
+of ``net17353`` in r26's database spans 3,574 um. It climbs on met2 in
+the gcell column at x 2,905 to 2,912 um, which straddles tile 2's east
+edge, runs along the north strip on met1 at y 1,028 um to x 3,892 um, and
+comes down the gcell column on the core's east edge to the merge column,
+where a direct route would run 470 um along the south strip and up the
+column. The routing steps close the gaps between tiles to the global
+router, but only the gap itself, so the gcell columns that straddle a
+tile's edge stay open and carry such detours. Closing those edge columns
+too, so that the router has to find room in the lower merge column or
+report it as overflow, is the next step. It was not tried.
 
 r26's fast session finished (hold at ff +0.030 ns timed before its
 routing). Its shift session then stopped in its first antenna round::
