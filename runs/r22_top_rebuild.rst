@@ -235,10 +235,18 @@ edge, runs along the north strip on met1 at y 1,028 um to x 3,892 um, and
 comes down the gcell column on the core's east edge to the merge column,
 where a direct route would run 470 um along the south strip and up the
 column. The routing steps close the gaps between tiles to the global
-router, but only the gap itself, so the gcell columns that straddle a
-tile's edge stay open and carry such detours. Closing those edge columns
-too, so that the router has to find room in the lower merge column or
-report it as overflow, is the next step. It was not tried.
+router with region adjustments of 1.0 on met1 to met4, but only over the
+gap itself. One trial ran the route stage's global part on r24's tree
+with the closures widened to whole gcells and extended to the die's west
+and east edges. It gave the same detours, 15 nets more than 300 um and
+2.5 times their span, 24 mm over their spans in all, against 13 nets and
+25 mm on r24's global part. The guide of one of them,
+``u_ring_merge/g_source[1].u_fifo/net11343``, still climbs the gcell
+column at x 2,905 to 2,912 um on met2, inside the widened closure, and
+runs along the north strip. The region adjustment does not keep the
+router out of those columns, so the next step is routing obstructions
+over them, which the global and the detailed router both respect, and
+then room for these nets in the lower merge column. Neither was tried.
 
 r26's fast session finished (hold at ff +0.030 ns timed before its
 routing). Its shift session then stopped in its first antenna round::

@@ -128,9 +128,9 @@ Open (in `signoff/pending`, with each attempt in the run records):
   read -0.234 ns at ss after its second slow session, where r24 read
   -0.556 ns, but the same few nets still detour round the lower merge
   column, and repair_design, which sizes by the pins' span, leaves them.
-  Their global routes climb the gcell columns that straddle the tiles'
-  edges, which the routing steps leave open, and run along the north
-  strip.
+  Their global routes climb the gcell columns beside the tiles and run
+  along the north strip, although the routing steps close those columns
+  by region adjustment; a trial with wider closures kept the same detours
   r26 stopped in its shift session when no site was found for a diode;
   commit c0011ed widens the cleared window and has not been run
 - `make signoff` from a clean checkout has not been run; r22 to r26 reused
