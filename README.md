@@ -130,9 +130,9 @@ Open (in `signoff/pending`, with each attempt in the run records):
   column, and repair_design, which sizes by the pins' span, leaves them.
   Their global routes climb the gcell columns beside the tiles and run
   along the north strip, although the routing steps close those columns
-  by region adjustment; a trial with wider closures kept the same detours
-  r26 stopped in its shift session when no site was found for a diode;
-  commit c0011ed widens the cleared window and has not been run
+  by region adjustment, and a trial with wider closures kept the same
+  detours. r26 stopped in its shift session when no site was found for a
+  diode; commit c0011ed widens the cleared window and has not been run
 - `make signoff` from a clean checkout has not been run; r22 to r26 reused
   the stages of earlier builds through their content stamps
 - the late change as an ECO (`make eco`): the edit is built and equivalent
