@@ -6,7 +6,9 @@ ECO_INPUT ?= build/rsu_top/final.odb
 ECO_TREE := design.json $(call design_files,design.json) $(wildcard tb/*) $(wildcard model/*) \
 	scripts/checker_codes/run.sh
 
-# Patched copy of the frozen sources
+# Patched copy of the frozen sources. The stamp names its own settings,
+# or it inherits synthesis's and changes with the order that make reaches it.
+$(ECO)/src.inputs: SETTINGS = patch
 $(ECO)/src.inputs: $(ECO_PATCH) $(ECO_TREE)
 
 $(ECO)/src/design.json: $(ECO)/src.inputs
