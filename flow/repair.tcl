@@ -137,6 +137,72 @@ proc move_off_macros {insts} {
   return $count
 }
 
+# Split each net that repair_design leaves over the slew limit with a buffer
+# halfway between its driver and the loads over the limit, which the buffer
+# then drives. repair_design buffers a net by the span of its pins, so a
+# long resistive route keeps its slew, and it never touches a clock net.
+# After the last session of r27, 109 pins at ss stayed over, 45 of them on
+# three clock nets of 1.3 to 2.4 mm.
+set split_buffer sky130_fd_sc_hd__buf_8
+set split_clock_buffer sky130_fd_sc_hd__clkbuf_8
+proc split_slow_nets {include_clocks} {
+  global split_buffer split_clock_buffer dbu
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set groups {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ([$net getSigType] eq "CLOCK" && !$include_clocks)} {
+      continue
+    }
+    dict lappend groups [$net getName] [list $iterm $pin]
+  }
+
+  set split 0
+  dict for {name loads} $groups {
+    set iterms [lmap load $loads {lindex $load 0}]
+    set pins [lmap load $loads {lindex $load 1}]
+    set net [[ord::get_db_block] findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $iterms])}]
+      set y [expr {$y + $pin_y / double([llength $iterms])}]
+    }
+    lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+    set x [expr {($x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($y + $driver_y) / 2.0 / $dbu}]
+    set cell [expr {[$net getSigType] eq "CLOCK" ? $split_clock_buffer : $split_buffer}]
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $cell \
+      -location [list $x $y] -buffer_name slew_split_$split -net_name slew_split_net_$split
+    puts [format "repair: %s split at (%.0f, %.0f) um with %s for %d loads" $name $x $y $cell [llength $iterms]]
+    incr split
+  }
+  return $split
+}
+
 report_repair "before repair"
 
 # Remove each row segment without a tap cell, with the fillers on it, and
@@ -345,9 +411,11 @@ if {$repair_steps eq "slew"} {
   # rounds route nets again after the last slow session, and r21 reached
   # sign-off with 40 pins over the limit at ss.
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+  puts "repair: [split_slow_nets 0] nets split for slew"
 } elseif {$stage_roles eq "slow"} {
   pull_in_late_port_registers 0.4
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+  puts "repair: [split_slow_nets 1] nets split for slew"
   repair_timing -setup -setup_margin $routed_setup_margin
 
   # Hold at ss too, where an SRAM's clock that arrives late costs more
