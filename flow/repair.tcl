@@ -140,13 +140,13 @@ proc move_off_macros {insts} {
 # Split each net that repair_design leaves over the slew limit with a buffer
 # halfway between its driver and the loads over the limit, which the buffer
 # then drives. repair_design buffers a net by the span of its pins, so a
-# long resistive route keeps its slew, and it never touches a clock net.
-# After the last session of r27, 109 pins at ss stayed over, 45 of them on
-# three clock nets of 1.3 to 2.4 mm.
+# long resistive route keeps its slew. After the last session of r27, 109
+# pins at ss stayed over. Clock nets are left to the tree stage: split here,
+# they moved whole branches of the register tree, and r29 read hold -1.279
+# ns and setup -0.763 ns at ss once routed.
 set split_buffer sky130_fd_sc_hd__buf_8
-set split_clock_buffer sky130_fd_sc_hd__clkbuf_8
-proc split_slow_nets {include_clocks} {
-  global split_buffer split_clock_buffer dbu
+proc split_slow_nets {} {
+  global split_buffer dbu
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
@@ -164,7 +164,7 @@ proc split_slow_nets {include_clocks} {
       continue
     }
     set net [$iterm getNet]
-    if {$net eq "NULL" || ([$net getSigType] eq "CLOCK" && !$include_clocks)} {
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
     }
     dict lappend groups [$net getName] [list $iterm $pin]
@@ -194,10 +194,9 @@ proc split_slow_nets {include_clocks} {
     lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
     set x [expr {($x + $driver_x) / 2.0 / $dbu}]
     set y [expr {($y + $driver_y) / 2.0 / $dbu}]
-    set cell [expr {[$net getSigType] eq "CLOCK" ? $split_clock_buffer : $split_buffer}]
-    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $cell \
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $split_buffer \
       -location [list $x $y] -buffer_name slew_split_$split -net_name slew_split_net_$split
-    puts [format "repair: %s split at (%.0f, %.0f) um with %s for %d loads" $name $x $y $cell [llength $iterms]]
+    puts [format "repair: %s split at (%.0f, %.0f) um for %d loads" $name $x $y [llength $iterms]]
     incr split
   }
   return $split
@@ -411,11 +410,11 @@ if {$repair_steps eq "slew"} {
   # rounds route nets again after the last slow session, and r21 reached
   # sign-off with 40 pins over the limit at ss.
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-  puts "repair: [split_slow_nets 0] nets split for slew"
+  puts "repair: [split_slow_nets] nets split for slew"
 } elseif {$stage_roles eq "slow"} {
   pull_in_late_port_registers 0.4
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-  puts "repair: [split_slow_nets 1] nets split for slew"
+  puts "repair: [split_slow_nets] nets split for slew"
   repair_timing -setup -setup_margin $routed_setup_margin
 
   # Hold at ss too, where an SRAM's clock that arrives late costs more
