@@ -143,7 +143,9 @@ proc move_off_macros {insts} {
 # long resistive route keeps its slew. After the last session of r27, 109
 # pins at ss stayed over. Clock nets are left to the tree stage: split here,
 # they moved whole branches of the register tree, and r29 read hold -1.279
-# ns and setup -0.763 ns at ss once routed.
+# ns and setup -0.763 ns at ss once routed. Only the last session splits.
+# In the first session of r30 the split buffers in the merge column held
+# the detailed router at 79 violations for ten minutes a pass.
 set split_buffer sky130_fd_sc_hd__buf_8
 proc split_slow_nets {} {
   global split_buffer dbu
@@ -414,7 +416,6 @@ if {$repair_steps eq "slew"} {
 } elseif {$stage_roles eq "slow"} {
   pull_in_late_port_registers 0.4
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-  puts "repair: [split_slow_nets] nets split for slew"
   repair_timing -setup -setup_margin $routed_setup_margin
 
   # Hold at ss too, where an SRAM's clock that arrives late costs more
