@@ -147,8 +147,9 @@ proc move_off_macros {insts} {
 # In the first session of r30 the split buffers in the merge column held
 # the detailed router at 79 violations for ten minutes a pass.
 set split_buffer sky130_fd_sc_hd__buf_8
+set split_min_distance 100
 proc split_slow_nets {} {
-  global split_buffer dbu
+  global split_buffer split_min_distance dbu
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
@@ -194,6 +195,13 @@ proc split_slow_nets {} {
       set y [expr {$y + $pin_y / double([llength $iterms])}]
     }
     lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+
+    # Leave a net whose failing loads sit near its driver: its wire is not
+    # the cause, and in r31 a buffer on such a net in the register block
+    # held the detailed router at 66 violations among its antenna diodes
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $split_min_distance * $dbu} {
+      continue
+    }
     set x [expr {($x + $driver_x) / 2.0 / $dbu}]
     set y [expr {($y + $driver_y) / 2.0 / $dbu}]
     insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $split_buffer \
