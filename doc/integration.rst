@@ -523,26 +523,29 @@ Open misses
 
 .. note::
 
-   This list is that of r21, with the top that the flow now builds (r24)
-   beside it. The unit is not signed off while it has an entry.
+   This list is that of r21, with the tops that the flow now builds (r24
+   and r27) beside it. The unit is not signed off while it has an
+   entry.
 
 * Setup at ss_100C_1v60: -0.181 ns on one output, from
   ``u_pkt_buffer2/data_valid_q`` to ``scan_out[19]`` (r21). In the shift
   mode the same path has 18.57 ns to spare. The flow now ends each of the
-  top's chains beside its output pin, and on r24 every output passes,
-  but 7 register paths in the merge miss by up to 0.659 ns.
+  top's chains beside its output pin, and on r24 and r27 every output
+  passes. A register path from ``core_reset_n_q`` through the elastic
+  buffer to the merge misses by 0.327 ns on r27.
 * Slew: 40 pins over 0.75 ns at ss_100C_1v60 and 6 at tt_025C_1v80, worst
-  1.313 ns (r21); 167, 37 and 11 pins at ss, tt and ff, worst 3.03 ns, and
-  one capacitance pin on r24.
+  1.313 ns (r21); 142, 37 and 8 pins at ss, tt and ff, worst 2.967 ns, and
+  one capacitance pin on r27. 45 of r27's pins lie on three
+  long clock nets of the register tree.
 * r21's SRAM clock feed was corrected by an edit run by hand on r19's
   routed top. The flow now makes the same correction in its tree stage,
-  and r24 was built with it.
+  and every make-built top since r24 has it.
 * The late change is built as an ECO script (``make eco``), but its
-  detailed routing does not converge yet (run records r20 and r25), so it
-  has no hand-off view and no sign-off.
+  detailed routing does not converge (run records r20, r25 and r27), so
+  it has no hand-off view and no sign-off.
 
 Hold at every corner, equivalence, gate-level simulation, the static drop
 (1.996% VDD, 1.976% VSS at the top), flat timing across both levels, the
 tiles' port registers against the top's mean arrival, the clock-pin slew
 and the port skew pass on r21. The hand-off views in ``build/handoff/``
-were built from r19, before the SRAM clock was corrected.
+were built from r24's databases (see `Hand-off views`_).

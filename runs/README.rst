@@ -323,6 +323,28 @@ beside this file give the cause and the fix.
      - \-
      - \-
      - r22_top_rebuild
+   * - route-top-15
+     - top
+     - r24's route, repair stage with room for the diodes (c0011ed); GDS
+       and sign-off (SIGNOFF FAIL)
+     - -0.327
+     - -0.327
+     - +0.030 (ff)
+     - 0
+     - 0
+     - 173,150 (cells only)
+     - r27_top_repair
+   * - route-top-16
+     - top
+     - r24's tree, routing blockages over the tile gaps; the hold
+       session's global route failed (GRT-0116)
+     - \-
+     - \-
+     - \-
+     - 691 (met5 559)
+     - \-
+     - \-
+     - r27_top_repair
    * - eco-1
      - top
      - late change on r16c's routed top, detailed routing stopped
@@ -355,3 +377,25 @@ beside this file give the cause and the fix.
      - 7,876 (router)
      - \-
      - r25_eco_route
+   * - eco-4
+     - top
+     - late change on r24's routed top with the repair stage of c0011ed,
+       first session's detailed routing stopped after five passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5,686 (router)
+     - \-
+     - r27_top_repair
+   * - eco-5
+     - top
+     - late change on r27's routed top, first session's detailed routing
+       stopped after eight passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4,811 (router)
+     - \-
+     - r27_top_repair

@@ -35,10 +35,13 @@ The top built by `make finish` at commit a625214 is r24, whose stages ran
 on a copy of r21's build folder, the tile and synthesis kept by their
 content stamps, the top from its floorplan. Its own sign-off is SIGNOFF
 FAIL (setup -0.659 ns at ss on 7 merge endpoints, 167 slew pins at ss,
-one capacitance pin, and the `record` check on setup), and its figures
-are given beside r21's below. r26 runs r24's repair stage again with the
-repair fix of commit b00876f, and had not finished when these figures
-were written. The runs r22 to r26 are in `runs/r22_top_rebuild.rst`. The
+one capacitance pin, and the `record` check on setup). r27 runs the
+repair stage of commit c0011ed again on r24's route and reaches GDS: its
+sign-off is SIGNOFF FAIL on `record` alone (its wire length against
+r21's), with `slack` (-0.327 ns at ss on one endpoint) and `electrical`
+(142 slew pins at ss, one capacitance pin) open on their pending rows.
+Its figures are given beside r21's below. The runs r22 to r26 are in
+`runs/r22_top_rebuild.rst`, r27 to r29 in `runs/r27_top_repair.rst`. The
 tile's route stage kept its database across these runs because the scan
 stage's new order applies to the top alone; its content stamp was
 refreshed by hand, and the tile's GDS is the one signed off in r16a,
@@ -48,27 +51,27 @@ SRAM is an estimate.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top -0.181 ns on one endpoint (`scan_out[19]`), all other endpoints met; r24 -0.659 ns on 7 merge endpoints, every output met | r16a, r21, r24 |
-| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.325 ns at ss, +0.095 ns at tt, +0.029 ns at ff; r24 +0.154, +0.075 and +0.031 ns | r16a, r21, r24 |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top -0.181 ns on one endpoint (`scan_out[19]`), all other endpoints met; r27 -0.327 ns on one merge endpoint, every output met | r16a, r21, r27 |
+| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.325 ns at ss, +0.095 ns at tt, +0.029 ns at ff; r27 +0.158, +0.078 and +0.030 ns | r16a, r21, r27 |
 | Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner: setup +0.043 ns at ss, hold +0.042 ns at ff; into the tiles +1.467 ns setup at ss and +0.046 ns hold at ff | r21 |
-| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.294 ns at ss; r24 0.453 ns | r16a, r21, r24 |
+| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.294 ns at ss; r27 0.429 ns | r16a, r21, r27 |
 | Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers +0.10 to +0.48 ns after the top's mean at ss, +0.12 to +0.33 ns at tt, +0.08 to +0.21 ns at ff | r21 |
-| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 126 ps; r24 136 ps | r16a, r21, r24 |
-| Slew at ss and tt, capacitance | at most 0.75 ns | tile passes; top 40 pins over at ss (worst 1.313 ns) and 6 at tt, capacitance passes; r24 167 pins at ss (worst 3.03 ns), 37 at tt, 11 at ff, one capacitance pin | r21, r24 |
+| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 126 ps; r27 126 ps | r16a, r21, r27 |
+| Slew at ss and tt, capacitance | at most 0.75 ns | tile passes; top 40 pins over at ss (worst 1.313 ns) and 6 at tt, capacitance passes; r27 142 pins at ss (worst 2.967 ns), 37 at tt, 8 at ff, one capacitance pin | r21, r27 |
 | Scan shift | 50 ns; every chain in order | top +18.57 ns setup in shift at ss; chains of both levels (4 of 948 in the tile, 20 of up to 531 at the top) shift in order on the final netlists | r21 |
 | Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille); the gate-level runs of both final netlists pass | bench workload, r21 |
 | Hits lost | 0 | 0 | bench workload |
 | West-to-east pass-through without contention | at most 3 cycles | 3 edges for 2- and 16-word packets | bench link |
-| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.996% VDD, 1.976% VSS; sum 2.004% VDD, 1.984% VSS (own check); r24 1.994% | r16a, r21, r24 |
+| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.996% VDD, 1.976% VSS; sum 2.004% VDD, 1.984% VSS (own check); r27 1.994%, sum 2.003% | r16a, r21, r27 |
 | Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r21 |
 | Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r16a, r21 |
-| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,812 placed (tile 15,245, top 16,832); 47,031 logic cells at both levels; r24 top 17,016 | r16a, r21, r24 |
+| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,812 placed (tile 15,245, top 16,832); 47,031 logic cells at both levels; r27 top 16,925 | r16a, r21, r27 |
 | Column FIFO depth | 1 to 3 | 2 | r01 |
 | Scan chains | at most about 1,000 registers | tile 948, top 531 | r16a, r21 |
 | DRC, LVS, antennas | clean | clean at both levels | r16a, r21 |
 | Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r16a, r21 |
-| Power (workload) | reported | tile 16.39 mW; top 131.3 mW with the four tiles; r24 131.1 mW | r16a, r21, r24 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, also with `--release`; top SIGNOFF OPEN (slack, electrical); r24 SIGNOFF FAIL (slack, electrical, record) | r16a, r21, r24 |
+| Power (workload) | reported | tile 16.39 mW; top 131.3 mW with the four tiles; r27 131.1 mW | r16a, r21, r27 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, also with `--release`; top SIGNOFF OPEN (slack, electrical); r27 SIGNOFF FAIL (record; slack and electrical open) | r16a, r21, r27 |
 
 The size is above the estimates at both levels. The tile places 15,245
 cells against about 14,000, because scan, the clock tree and the
@@ -84,7 +87,7 @@ diodes.
 The tile is signed off (SIGNOFF PASS, r16a). The top is routed to GDS and
 has a whole sign-off report, SIGNOFF OPEN (r21), but is not signed off:
 its two misses stand in `signoff/pending` with their figures and causes.
-The top that the flow builds today, r24, reaches GDS with SIGNOFF FAIL.
+The latest make-built top, r27, reaches GDS with SIGNOFF FAIL.
 The RTL is frozen (specification, section RTL freeze).
 
 Closed:
@@ -116,31 +119,36 @@ Closed:
   smallest tile at 125 permille, mutants and coverage pass
 
 Open (in `signoff/pending`, with each attempt in the run records):
-- top setup: -0.181 ns at ss on one output in r21; in the make-built r24
-  the outputs pass, because each scan chain now ends beside its pin, and
-  -0.659 ns stands on 7 endpoints in the merge, where the repair stage's
-  rerouted nets detoured (attempts r11, r17, r19, r21, r24)
-- top slew: 40 pins over 0.75 ns at ss in r21, 167 in r24, worst 3.03 ns,
-  on the same detoured nets (attempts r11, r17, r19, r21, r24)
-- the cause found in r24: the repair stage removed the changed nets' wires
-  before its global route ended, so the router planned round tracks that
-  were free. Commit b00876f ends the global route first. Its run, r26,
-  read -0.234 ns at ss after its second slow session, where r24 read
-  -0.556 ns, but the same few nets still detour round the lower merge
-  column, and repair_design, which sizes by the pins' span, leaves them.
-  Their global routes climb the gcell columns beside the tiles and run
-  along the north strip, although the routing steps close those columns
-  by region adjustment, and a trial with wider closures kept the same
-  detours. r26 stopped in its shift session when no site was found for a
-  diode; commit c0011ed widens the cleared window and has not been run
-- `make signoff` from a clean checkout has not been run; r22 to r26 reused
+- top setup: -0.181 ns at ss on one output in r21. In the make-built tops
+  every output passes, because each scan chain now ends beside its pin;
+  r24 missed by -0.659 ns on 7 merge endpoints and r27 by -0.327 ns on
+  one, a 3.7 mm path from the elastic buffer to the merge (attempts r11,
+  r17, r19, r21, r24, r27, r29)
+- top slew: 40 pins over 0.75 ns at ss in r21, 167 in r24, 142 in r27
+  (attempts r11, r17, r19, r21, r24, r27 and r29 to r32). In r27 they sit
+  on 19 nets. 45 pins are on three clock nets of 1.3 to 2.4 mm that the
+  tree stage leaves and `repair_design` never touches. The rest are long
+  data nets that `repair_design` sees and leaves, and one that still
+  detours round the lower merge column. The repair stage's last session
+  now splits such data nets halfway to their failing loads (commit
+  6d18199, run r32); splitting clock nets moved branches of the register
+  tree (r29), and splits in the first session or beside their drivers
+  held the detailed router at some tens of violations (r30, r31). The
+  clock nets need the tree stage's balancing to see them, which needs the
+  top rebuilt from its tree stage
+- the merge's detours: the lower merge column and the channel's met5 are
+  at the global router's capacity. Routing blockages over the tile gaps
+  (r28) moved the overflow into the channel and the route failed
+- `make signoff` from a clean checkout has not been run; r22 to r32 reused
   the stages of earlier builds through their content stamps
 - the late change as an ECO (`make eco`): the edit is built and equivalent
-  to the patched netlist on the legalized database (r20), and the edit now
-  frees the old cells' tracks and spreads the new cells (r25), but its
-  first session's detailed routing still stalls, at 5,397 violations on
-  r21's top and 7,876 after three passes on r24's, so the ECO has no final
-  database, hand-off view or sign-off
+  to the patched netlist on the legalized database (r20), but its first
+  session's detailed routing does not converge: 4,811 violations after
+  eight passes on r27's top, nearly all shorts and spacing on met1 and
+  met2 round the token state's old cells, where the change's extra cells
+  land in the column's densest routing, and over packet buffer 3. Wider
+  spacing of the new cells made it worse. The ECO has no final database,
+  hand-off view or sign-off
 - release 1.0 has not been made (see below)
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
@@ -161,15 +169,17 @@ off. `signoff run --release` was run on the tile at commit 6ca2d25 and
 gave SIGNOFF PASS, and on r24's top at commit a625214, where it gave
 SIGNOFF FAIL on `slack`, `electrical` and `record`. The ECO has no final
 database, so its configuration was not run. `make signoff` from a clean
-checkout was not run. What stays open is listed under Status: the top's
-setup and slew on nets that the router takes round the lower merge column,
-and the ECO's detailed routing in the same area.
+checkout was not run, and neither was `--release` on r27. What stays open
+is listed under Status: the top's setup on one long path and its slew on
+long clock and data nets, and the ECO's detailed routing round the token
+state's old cells in the merge column. The table gives r27 (commit
+c0011ed) as the latest top built by make, beside r21.
 
-| Target | Frozen top (r24, make-built) | Frozen top (r21, best) | ECO |
+| Target | Frozen top (r27, make-built) | Frozen top (r21, best) | ECO |
 |---|---|---|---|
-| Setup at ss | -0.659 ns, 7 endpoints | -0.181 ns, 1 endpoint | not built |
-| Hold, worst | +0.031 ns | +0.029 ns | not built |
-| Slew over 0.75 ns at ss | 167 pins | 40 pins | not built |
+| Setup at ss | -0.327 ns, 1 endpoint | -0.181 ns, 1 endpoint | not built |
+| Hold, worst | +0.030 ns | +0.029 ns | not built |
+| Slew over 0.75 ns at ss | 142 pins | 40 pins | not built |
 | Power | 131.1 mW | 131.3 mW | not built |
 | Static drop | 1.994% | 1.996% | not built |
 | Bench upstream share | 236 permille | 236 permille | 500 permille (patched RTL) |
