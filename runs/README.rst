@@ -345,6 +345,39 @@ beside this file give the cause and the fix.
      - \-
      - \-
      - r27_top_repair
+   * - route-top-17
+     - top
+     - r29, r24's route, repair stage splitting slow nets, clock nets too;
+       stopped in its slow session
+     - -0.763 (after the setup session's routing)
+     - \-
+     - -1.279 (ss, same point)
+     - 0
+     - 3 (router, stalled)
+     - \-
+     - r27_top_repair
+   * - route-top-18
+     - top
+     - r30, data nets split in every slow session; stopped in its setup
+       session's detailed routing
+     - \-
+     - \-
+     - \-
+     - 0
+     - 79 (router, stalled)
+     - \-
+     - r27_top_repair
+   * - route-top-19
+     - top
+     - r31, r27's sessions with a last session that splits; stopped in
+       its detailed routing
+     - \-
+     - \-
+     - \-
+     - 0
+     - 66 (router, stalled)
+     - \-
+     - r27_top_repair
    * - eco-1
      - top
      - late change on r16c's routed top, detailed routing stopped

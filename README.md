@@ -41,7 +41,7 @@ sign-off is SIGNOFF FAIL on `record` alone (its wire length against
 r21's), with `slack` (-0.327 ns at ss on one endpoint) and `electrical`
 (142 slew pins at ss, one capacitance pin) open on their pending rows.
 Its figures are given beside r21's below. The runs r22 to r26 are in
-`runs/r22_top_rebuild.rst`, r27 to r29 in `runs/r27_top_repair.rst`. The
+`runs/r22_top_rebuild.rst`, r27 to r32 in `runs/r27_top_repair.rst`. The
 tile's route stage kept its database across these runs because the scan
 stage's new order applies to the top alone; its content stamp was
 refreshed by hand, and the tile's GDS is the one signed off in r16a,
