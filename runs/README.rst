@@ -378,6 +378,18 @@ beside this file give the cause and the fix.
      - 66 (router, stalled)
      - \-
      - r27_top_repair
+   * - route-top-20
+     - top
+     - r32, r27's sessions with a last session that splits nets whose
+       loads lie 100 um or more from the driver; repair stage done,
+       finish and sign-off not run
+     - +0.304 (before the last session's routing)
+     - \-
+     - +0.158 (ss, same point)
+     - 0
+     - 0 (router)
+     - \-
+     - r27_top_repair
    * - eco-1
      - top
      - late change on r16c's routed top, detailed routing stopped

@@ -270,8 +270,11 @@ did. It split 8 nets and left 59 pins over before routing: 45 on the
 clock nets, and 14 on ``state_a[13]`` and ``u_regs/_0390_``, whose
 drivers sit beside their loads.
 
-r32 was still running when this record was written; its result is not
-part of it.
+r32's detailed routing reached 0 violations after 14 passes (773, 249,
+193, 44, 44, 11, 11, 4, 3, 3, 3, 1, 1, 0) in 34 minutes, and one antenna
+round routed clean too, so its repair stage wrote ``6_repair.odb``. Its
+finish stage, extraction and sign-off were not run before this record was
+written, so r32 has no timing on its routes and no sign-off figures.
 
 Late change on the routed top
 -----------------------------

@@ -131,7 +131,8 @@ Open (in `signoff/pending`, with each attempt in the run records):
   data nets that `repair_design` sees and leaves, and one that still
   detours round the lower merge column. The repair stage's last session
   now splits such data nets halfway to their failing loads (commit
-  6d18199, run r32); splitting clock nets moved branches of the register
+  6d18199; its run r32 routed clean but was not finished or signed off);
+  splitting clock nets moved branches of the register
   tree (r29), and splits in the first session or beside their drivers
   held the detailed router at some tens of violations (r30, r31). The
   clock nets need the tree stage's balancing to see them, which needs the
