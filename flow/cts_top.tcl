@@ -198,6 +198,109 @@ proc finish_clock_tree {} {
   puts "cts: tile clock branch built along the channel at y [expr {$branch_y / double($dbu)}] um"
 
   split_clock_nets
+  repeat_long_clock_nets
+}
+
+# Repeat the clock wire to every group of loads that lies farther than a
+# reach from its driver, with buffers at most one step apart. The tree
+# builder's leaf net of four clock gates and two of its trunk nets ran 1.3
+# to 2.4 mm, past 0.75 ns of slew at ss, and repair_design leaves clock
+# nets alone (r27). The root net and the tiles' branch are built to length
+# already.
+set clock_repeater_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_repeater_reach 700
+set clock_repeater_step 500
+
+# Move a point that falls on a macro to the nearer of its north and south
+# edges, two rows clear
+proc clear_of_macros {point boxes row_height} {
+  lassign $point x y
+  foreach box $boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set south [expr {[$box yMin] - 2 * $row_height}]
+      set north [expr {[$box yMax] + 2 * $row_height}]
+      set y [expr {$y - $south < $north - $y ? $south : $north}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc repeat_long_clock_nets {} {
+  global clock_repeater_buffer clock_repeater_reach clock_repeater_step
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set reach [expr {round($clock_repeater_reach * $dbu)}]
+  set step [expr {round($clock_repeater_step * $dbu)}]
+  set boxes [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
+  }]
+
+  # Group the far loads of each net first, because the chains add nets
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match tile_clock_* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] getName] eq "clock_input_buffer"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] > 0} {
+      foreach group [split_sinks $loads $step] {
+        lappend far [list $net $driver_x $driver_y $group]
+      }
+    }
+  }
+
+  # Chain buffers from the driver toward each group's centroid
+  set inserted 0
+  foreach entry $far {
+    lassign $entry net driver_x driver_y group
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set x [expr {round($sum_x / [llength $group])}]
+    set y [expr {round($sum_y / [llength $group])}]
+    set points [lmap point [path_points [list $driver_x $driver_y] [list $x $y] $step] {
+      clear_of_macros $point $boxes $row_height
+    }]
+    set input $net
+    foreach point $points {
+      set output [odb::dbNet_create $block clock_repeat${inserted}_net]
+      $output setSigType CLOCK
+      add_clock_buffer clock_repeat$inserted $clock_repeater_buffer {*}$point $input $output
+      set input $output
+      incr inserted
+    }
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $input
+    }
+    puts [format "cts: %d loads of %s, %.0f um from its driver, repeated by %d buffers" \
+      [llength $group] [$net getName] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [llength $points]]
+  }
+  puts "cts: [llength $far] groups of far clock loads repeated by $inserted buffers"
 }
 
 # Split sinks, each {pin x y}, by alternate median cuts until each group

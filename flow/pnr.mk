@@ -76,8 +76,10 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call extract_corner,$(corner))))
 # they are routed: on r17 its hold buffers and diodes left 176 slew misses
 # once routed, against 52 estimated. The last session repairs hold at ff
 # in the shift mode, whose port references differ (r17: -0.047 ns from
-# s_axi_wstrb). A last slow session repairs slew alone on the routes that
-# the hold sessions left.
+# s_axi_wstrb). Two last slow sessions repair slew alone on the routes
+# that the hold sessions left. The second one reads the routes of the
+# first one's buffers, which it timed without wires: after r32's single
+# session, 94 pins were over at ss against 59 estimated.
 build/rsu_top/6_repair.inputs: SETTINGS = $(OPENROAD_VERSION)
 build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl flow/extract.tcl flow/pnr.mk $(call stage_scripts,rsu_top)
 build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_ss_100C_1v60.spef
@@ -94,7 +96,11 @@ build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_
 	  STAGE_OUTPUT=6_repair_shift)
 	$(call run_stage,rsu_top,extract,6_repair_shift_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
 	  ODB=build/rsu_top/6_repair_shift.odb SPEF=build/rsu_top/6_repair_shift_ss_100C_1v60.spef)
-	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=slow REPAIR_STEPS=slew STAGE_INPUT=6_repair_shift \
+	$(call run_stage,rsu_top,repair,6_repair_slew,STAGE_ROLES=slow REPAIR_STEPS=slew STAGE_INPUT=6_repair_shift \
+	  STAGE_OUTPUT=6_repair_slew)
+	$(call run_stage,rsu_top,extract,6_repair_slew_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+	  ODB=build/rsu_top/6_repair_slew.odb SPEF=build/rsu_top/6_repair_slew_ss_100C_1v60.spef)
+	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=slow REPAIR_STEPS=slew STAGE_INPUT=6_repair_slew \
 	  STAGE_OUTPUT=6_repair)
 
 # Timing of a routed top in every mode and corner, one session each, as

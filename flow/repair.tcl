@@ -143,7 +143,8 @@ proc move_off_macros {insts} {
 # long resistive route keeps its slew. After the last session of r27, 109
 # pins at ss stayed over. Clock nets are left to the tree stage: split here,
 # they moved whole branches of the register tree, and r29 read hold -1.279
-# ns and setup -0.763 ns at ss once routed. Only the last session splits.
+# ns and setup -0.763 ns at ss once routed. Only the slew sessions at the
+# end split.
 # In the first session of r30 the split buffers in the merge column held
 # the detailed router at 79 violations for ten minutes a pass.
 set split_buffer sky130_fd_sc_hd__buf_8
