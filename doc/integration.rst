@@ -523,20 +523,22 @@ Open misses
 
 .. note::
 
-   This list is that of r21, with the tops that the flow now builds (r24
-   and r27) beside it. The unit is not signed off while it has an
+   This list is that of r21, with the tops that the flow now builds (r24,
+   r27 and r32) beside it. The unit is not signed off while it has an
    entry.
 
 * Setup at ss_100C_1v60: -0.181 ns on one output, from
   ``u_pkt_buffer2/data_valid_q`` to ``scan_out[19]`` (r21). In the shift
   mode the same path has 18.57 ns to spare. The flow now ends each of the
-  top's chains beside its output pin, and on r24 and r27 every output
-  passes. A register path from ``core_reset_n_q`` through the elastic
-  buffer to the merge misses by 0.327 ns on r27.
+  top's chains beside its output pin, and on r24, r27 and r32 every
+  output passes. A register path from ``core_reset_n_q`` through the
+  elastic buffer to the merge misses by 0.327 ns on r27 and by 0.228 ns
+  on r32.
 * Slew: 40 pins over 0.75 ns at ss_100C_1v60 and 6 at tt_025C_1v80, worst
   1.313 ns (r21); 142, 37 and 8 pins at ss, tt and ff, worst 2.967 ns, and
-  one capacitance pin on r27. 45 of r27's pins lie on three
-  long clock nets of the register tree.
+  one capacitance pin on r27; 94, 7 and 2 pins, worst 3.001 ns, and one
+  capacitance pin on r32. 45 of the pins of r27 and r32 lie on three long
+  clock nets of the tree.
 * r21's SRAM clock feed was corrected by an edit run by hand on r19's
   routed top. The flow now makes the same correction in its tree stage,
   and every make-built top since r24 has it.

@@ -381,14 +381,14 @@ beside this file give the cause and the fix.
    * - route-top-20
      - top
      - r32, r27's sessions with a last session that splits nets whose
-       loads lie 100 um or more from the driver; repair stage done,
-       finish and sign-off not run
-     - +0.304 (before the last session's routing)
-     - \-
-     - +0.158 (ss, same point)
+       loads lie 100 um or more from the driver; GDS and sign-off
+       (SIGNOFF FAIL)
+     - -0.228
+     - -0.228
+     - +0.027 (ff)
      - 0
-     - 0 (router)
-     - \-
+     - 0
+     - 173,290 (cells only)
      - r27_top_repair
    * - eco-1
      - top

@@ -272,9 +272,58 @@ drivers sit beside their loads.
 
 r32's detailed routing reached 0 violations after 14 passes (773, 249,
 193, 44, 44, 11, 11, 4, 3, 3, 3, 1, 1, 0) in 34 minutes, and one antenna
-round routed clean too, so its repair stage wrote ``6_repair.odb``. Its
-finish stage, extraction and sign-off were not run before this record was
-written, so r32 has no timing on its routes and no sign-off figures.
+round routed clean too, so its repair stage wrote ``6_repair.odb``. The
+finish stage and sign-off ran on it in the next session (commit 6d18199's
+build, sign-off from commit ef2411f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - At sign-off
+     - r27
+     - r32
+   * - Setup at ss (ns)
+     - -0.327
+     - -0.228
+   * - Hold, worst (ns)
+     - +0.030
+     - +0.027
+   * - Slew pins at ss, tt, ff
+     - 142, 37, 8
+     - 94, 7, 2
+   * - Worst slew at ss (ns)
+     - 2.967
+     - 3.001
+   * - Capacitance pins
+     - 1
+     - 1
+   * - Power (mW)
+     - 131.09
+     - 131.08
+   * - Wire (um)
+     - 1,761,000
+     - 1,755,600
+
+Sign-off gives SIGNOFF FAIL on ``record`` (wire length against r21's
+recorded figure), with ``slack`` and ``electrical`` open. The worst setup
+path is the same class as r27's, from ``core_reset_n_q`` to source 0's
+FIFO in the merge column, through ``wire17874``. Of the 94 slew pins at
+ss, 45 sit on the three clock nets, as before. The other 49 sit on data
+nets: ``net17849`` (13), ``state_a[13]`` (10), ``net17848`` (10), a
+chain of buffers in source 4's FIFO whose driver ``_503_`` carries
+56.6 fF against 38.5 fF (the capacitance pin and the worst slew, 3.001
+ns), and a few single pins. The last session estimated 59 pins before
+its routing. The nets that it changed were timed without wires until they
+were routed, so its own figures missed 35 pins. The own checks on r32's
+final netlist: flat timing fails at ss in the func mode only (the same
+path), and passes in both modes elsewhere (hold +0.006 ns at ff into the
+tiles). Scan shift, the port registers across the levels (the tiles'
+column registers +0.002 to +0.322 ns after the top's mean at ss) and the
+summed drop (2.003% VDD) pass.
+
+.. figure:: rsu_top_route_r32.png
+
+   r32's routed top (``make`` layout picture of its final database).
 
 Late change on the routed top
 -----------------------------

@@ -40,7 +40,11 @@ repair stage of commit c0011ed again on r24's route and reaches GDS: its
 sign-off is SIGNOFF FAIL on `record` alone (its wire length against
 r21's), with `slack` (-0.327 ns at ss on one endpoint) and `electrical`
 (142 slew pins at ss, one capacitance pin) open on their pending rows.
-Its figures are given beside r21's below. The runs r22 to r26 are in
+r32 runs a last repair session of commit 6d18199, which splits slow data
+nets halfway to their loads, on r27's databases: SIGNOFF FAIL on `record`
+alone, with `slack` (-0.228 ns at ss on the same path) and `electrical`
+(94 slew pins at ss, one capacitance pin) open. r32, the latest top built
+by make, is given beside r21 below. The runs r22 to r26 are in
 `runs/r22_top_rebuild.rst`, r27 to r32 in `runs/r27_top_repair.rst`. The
 tile's route stage kept its database across these runs because the scan
 stage's new order applies to the top alone; its content stamp was
@@ -51,27 +55,27 @@ SRAM is an estimate.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top -0.181 ns on one endpoint (`scan_out[19]`), all other endpoints met; r27 -0.327 ns on one merge endpoint, every output met | r16a, r21, r27 |
-| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.325 ns at ss, +0.095 ns at tt, +0.029 ns at ff; r27 +0.158, +0.078 and +0.030 ns | r16a, r21, r27 |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top -0.181 ns on one endpoint (`scan_out[19]`), all other endpoints met; r32 -0.228 ns on one merge endpoint, every output met | r16a, r21, r32 |
+| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.325 ns at ss, +0.095 ns at tt, +0.029 ns at ff; r32 +0.163, +0.077 and +0.027 ns | r16a, r21, r32 |
 | Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner: setup +0.043 ns at ss, hold +0.042 ns at ff; into the tiles +1.467 ns setup at ss and +0.046 ns hold at ff | r21 |
-| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.294 ns at ss; r27 0.429 ns | r16a, r21, r27 |
+| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.294 ns at ss; r32 0.436 ns | r16a, r21, r32 |
 | Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers +0.10 to +0.48 ns after the top's mean at ss, +0.12 to +0.33 ns at tt, +0.08 to +0.21 ns at ff | r21 |
-| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 126 ps; r27 126 ps | r16a, r21, r27 |
-| Slew at ss and tt, capacitance | at most 0.75 ns | tile passes; top 40 pins over at ss (worst 1.313 ns) and 6 at tt, capacitance passes; r27 142 pins at ss (worst 2.967 ns), 37 at tt, 8 at ff, one capacitance pin | r21, r27 |
+| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 126 ps; r32 126 ps | r16a, r21, r32 |
+| Slew at ss and tt, capacitance | at most 0.75 ns | tile passes; top 40 pins over at ss (worst 1.313 ns) and 6 at tt, capacitance passes; r32 94 pins at ss (worst 3.001 ns), 7 at tt, 2 at ff, one capacitance pin | r21, r32 |
 | Scan shift | 50 ns; every chain in order | top +18.57 ns setup in shift at ss; chains of both levels (4 of 948 in the tile, 20 of up to 531 at the top) shift in order on the final netlists | r21 |
 | Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille); the gate-level runs of both final netlists pass | bench workload, r21 |
 | Hits lost | 0 | 0 | bench workload |
 | West-to-east pass-through without contention | at most 3 cycles | 3 edges for 2- and 16-word packets | bench link |
-| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.996% VDD, 1.976% VSS; sum 2.004% VDD, 1.984% VSS (own check); r27 1.994%, sum 2.003% | r16a, r21, r27 |
+| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.996% VDD, 1.976% VSS; sum 2.004% VDD, 1.984% VSS (own check); r32 1.994% | r16a, r21, r32 |
 | Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r21 |
 | Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r16a, r21 |
-| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,812 placed (tile 15,245, top 16,832); 47,031 logic cells at both levels; r27 top 16,925 | r16a, r21, r27 |
+| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,812 placed (tile 15,245, top 16,832); 47,031 logic cells at both levels; r32 top 16,940 | r16a, r21, r32 |
 | Column FIFO depth | 1 to 3 | 2 | r01 |
 | Scan chains | at most about 1,000 registers | tile 948, top 531 | r16a, r21 |
 | DRC, LVS, antennas | clean | clean at both levels | r16a, r21 |
 | Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r16a, r21 |
-| Power (workload) | reported | tile 16.39 mW; top 131.3 mW with the four tiles; r27 131.1 mW | r16a, r21, r27 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, also with `--release`; top SIGNOFF OPEN (slack, electrical); r27 SIGNOFF FAIL (record; slack and electrical open) | r16a, r21, r27 |
+| Power (workload) | reported | tile 16.39 mW; top 131.3 mW with the four tiles; r32 131.1 mW | r16a, r21, r32 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, also with `--release`; top SIGNOFF OPEN (slack, electrical); r32 SIGNOFF FAIL (record; slack and electrical open) | r16a, r21, r32 |
 
 The size is above the estimates at both levels. The tile places 15,245
 cells against about 14,000, because scan, the clock tree and the
@@ -87,7 +91,7 @@ diodes.
 The tile is signed off (SIGNOFF PASS, r16a). The top is routed to GDS and
 has a whole sign-off report, SIGNOFF OPEN (r21), but is not signed off:
 its two misses stand in `signoff/pending` with their figures and causes.
-The latest make-built top, r27, reaches GDS with SIGNOFF FAIL.
+The latest make-built top, r32, reaches GDS with SIGNOFF FAIL.
 The RTL is frozen (specification, section RTL freeze).
 
 Closed:
@@ -121,17 +125,18 @@ Closed:
 Open (in `signoff/pending`, with each attempt in the run records):
 - top setup: -0.181 ns at ss on one output in r21. In the make-built tops
   every output passes, because each scan chain now ends beside its pin;
-  r24 missed by -0.659 ns on 7 merge endpoints and r27 by -0.327 ns on
-  one, a 3.7 mm path from the elastic buffer to the merge (attempts r11,
-  r17, r19, r21, r24, r27, r29)
-- top slew: 40 pins over 0.75 ns at ss in r21, 167 in r24, 142 in r27
-  (attempts r11, r17, r19, r21, r24, r27 and r29 to r32). In r27 they sit
+  r24 missed by -0.659 ns on 7 merge endpoints, r27 by -0.327 ns and r32
+  by -0.228 ns on one, a 3.7 mm path from the elastic buffer to the merge
+  (attempts r11, r17, r19, r21, r24, r27, r29, r32)
+- top slew: 40 pins over 0.75 ns at ss in r21, 167 in r24, 142 in r27,
+  94 in r32 (attempts r11, r17, r19, r21, r24, r27 and r29 to r32). In r27 they sit
   on 19 nets. 45 pins are on three clock nets of 1.3 to 2.4 mm that the
   tree stage leaves and `repair_design` never touches. The rest are long
   data nets that `repair_design` sees and leaves, and one that still
   detours round the lower merge column. The repair stage's last session
   now splits such data nets halfway to their failing loads (commit
-  6d18199; its run r32 routed clean but was not finished or signed off);
+  6d18199; in its run r32, 49 data pins stay over, on nets that the
+  session timed without wires until it routed them);
   splitting clock nets moved branches of the register
   tree (r29), and splits in the first session or beside their drivers
   held the detailed router at some tens of violations (r30, r31). The
@@ -170,17 +175,17 @@ off. `signoff run --release` was run on the tile at commit 6ca2d25 and
 gave SIGNOFF PASS, and on r24's top at commit a625214, where it gave
 SIGNOFF FAIL on `slack`, `electrical` and `record`. The ECO has no final
 database, so its configuration was not run. `make signoff` from a clean
-checkout was not run, and neither was `--release` on r27. What stays open
+checkout was not run, and neither was `--release` on r27 or r32. What stays open
 is listed under Status: the top's setup on one long path and its slew on
 long clock and data nets, and the ECO's detailed routing round the token
-state's old cells in the merge column. The table gives r27 (commit
-c0011ed) as the latest top built by make, beside r21.
+state's old cells in the merge column. The table gives r32 (commit
+6d18199) as the latest top built by make, beside r21.
 
-| Target | Frozen top (r27, make-built) | Frozen top (r21, best) | ECO |
+| Target | Frozen top (r32, make-built) | Frozen top (r21, best) | ECO |
 |---|---|---|---|
-| Setup at ss | -0.327 ns, 1 endpoint | -0.181 ns, 1 endpoint | not built |
-| Hold, worst | +0.030 ns | +0.029 ns | not built |
-| Slew over 0.75 ns at ss | 142 pins | 40 pins | not built |
+| Setup at ss | -0.228 ns, 1 endpoint | -0.181 ns, 1 endpoint | not built |
+| Hold, worst | +0.027 ns | +0.029 ns | not built |
+| Slew over 0.75 ns at ss | 94 pins | 40 pins | not built |
 | Power | 131.1 mW | 131.3 mW | not built |
 | Static drop | 1.994% | 1.996% | not built |
 | Bench upstream share | 236 permille | 236 permille | 500 permille (patched RTL) |
