@@ -9,7 +9,6 @@ set input [expr {[info exists ::env(STAGE_INPUT)] ? $::env(STAGE_INPUT) : "4_cts
 read_checkpoint $results/$input.odb
 set start [clock seconds]
 
-# Route globally
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -20,7 +19,12 @@ if {[info exists route_steps]} {
 if {![info exists global_route_options]} {
   set global_route_options {}
 }
-global_route -congestion_report_file $results/5_route_congestion.rpt -verbose {*}$global_route_options
+# Route globally. The detailed part starts from the hold session's cells,
+# and lets the detailed router resolve any overflow that their routes end
+# with: with the tree stage's clock repeaters, r33's route of them ended at
+# 662 overflowed gcells, 479 on met5, and stopped the stage.
+set congestion [expr {$part eq "detail" ? "-allow_congestion" : ""}]
+global_route -congestion_report_file $results/5_route_congestion.rpt -verbose {*}$congestion {*}$global_route_options
 puts "route: global routing after [expr {[clock seconds] - $start}] s"
 
 # Repair timing on routed estimates, rerouting what moved. Split in parts,

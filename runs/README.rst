@@ -444,3 +444,15 @@ beside this file give the cause and the fix.
      - 4,811 (router)
      - \-
      - r27_top_repair
+   * - eco-6
+     - top
+     - late change on r32's routed top, the token state's logic placed in
+       the upper merge column; first session's detailed routing stopped
+       after two passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - 45,422 (router)
+     - \-
+     - r27_top_repair

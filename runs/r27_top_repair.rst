@@ -368,4 +368,15 @@ the legalizer needed the 25 um window, so more nets were rerouted through
 the same area. The change needs room where the column's routing is free,
 in its upper part (routed met3 use 2 to 23% of its tracks at y 350 to
 550 um on r24, against 13 to 62% at y 100 to 300 um), or a larger room
-kept at placement. Neither was tried.
+kept at placement.
+
+eco-6 tried the upper part on r32's final database (6 threads). The
+token state's new logic was placed between the room's lower edge and the
+top of the SRAM row (x 3,690 to 3,885 um, y 330 to 560 um), where r32's
+column keeps 2,900 to 5,200 um2 of filler in each 40 um band, while its
+registers stayed at their old sites. The edit cleared the wires of 795
+nets through 435 gcells (596 through 384 in eco-5), and the detailed
+router started from 61,070 violations and stood at 45,422 after its
+second pass, against 14,800 and 7,648 in eco-5. Every net between a
+register and its logic now crosses the lower column's densest rows. The
+run was stopped and the change was not kept.
