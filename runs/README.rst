@@ -456,3 +456,14 @@ beside this file give the cause and the fix.
      - 45,422 (router)
      - \-
      - r27_top_repair
+   * - eco-7
+     - top
+     - late change on r32's routed top, every net routed again after the
+       edit; first session's detailed routing stopped after nine passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,239 (router)
+     - \-
+     - r27_top_repair

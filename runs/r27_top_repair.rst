@@ -380,3 +380,27 @@ router started from 61,070 violations and stood at 45,422 after its
 second pass, against 14,800 and 7,648 in eco-5. Every net between a
 register and its logic now crosses the lower column's densest rows. The
 run was stopped and the change was not kept.
+
+eco-7 kept eco-5's placement of the change on r32's final database and
+routed the whole top again after the edit: every signal wire removed, a
+full global route with overflow allowed (18,945 nets), then the detailed
+router (6 threads, beside r33). Violations after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Passes 1 to 9
+   * - eco-7
+     - 21,653, 14,036, 12,992, 6,746, 5,194, 4,475, 3,810, 3,604, 3,239
+   * - r32's full route (frozen top)
+     - 15,593, 9,472, 9,089, 2,107, 939, 538, 258, 214, 170
+
+Routed from scratch, the frozen top falls below 1,000 in five passes. With
+the change it loses 10 to 15% a pass from the fourth on, at about 15
+minutes a pass, which would take some 30 more passes. The merge column's
+routing round the token state and the room has no capacity for the
+change's 234 extra cells and their nets, however they are routed. eco-7
+was stopped after 2 h 20 min, and the script change was not kept. The
+room for the change must be larger, or lie where the column's routing is
+free, from the top's placement on, which needs the top rebuilt.

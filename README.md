@@ -153,8 +153,12 @@ Open (in `signoff/pending`, with each attempt in the run records):
   eight passes on r27's top, nearly all shorts and spacing on met1 and
   met2 round the token state's old cells, where the change's extra cells
   land in the column's densest routing, and over packet buffer 3. Wider
-  spacing of the new cells made it worse. The ECO has no final database,
-  hand-off view or sign-off
+  spacing of the new cells (eco-5), the token state's logic moved up the
+  column (eco-6, 45,422 after two passes) and a full route of the edited
+  top (eco-7, 3,239 after nine passes, losing 10 to 15% a pass) did not
+  converge either. The room for the change must be made larger at the
+  top's placement, which needs the top rebuilt. The ECO has no final
+  database, hand-off view or sign-off
 - release 1.0 has not been made (see below)
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
