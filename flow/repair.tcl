@@ -205,6 +205,24 @@ proc split_slow_nets {} {
     }
     set x [expr {($x + $driver_x) / 2.0 / $dbu}]
     set y [expr {($y + $driver_y) / 2.0 / $dbu}]
+
+    # Leave a net whose midpoint lies on a macro or within 30 um of one.
+    # Its route runs round the macro, and the rows beside the SRAMs (their
+    # gaps, the merge column's edge) had no free site for the buffer: in
+    # r33 two such splits stopped the session (DPL-0036).
+    set reach [expr {30 * $dbu}]
+    set on_macro 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] && $x * $dbu > [$box xMin] - $reach && $x * $dbu < [$box xMax] + $reach &&
+          $y * $dbu > [$box yMin] - $reach && $y * $dbu < [$box yMax] + $reach} {
+        set on_macro 1
+      }
+    }
+    if {$on_macro} {
+      puts "repair: $name left, its midpoint lies on a macro or beside one"
+      continue
+    }
     insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $split_buffer \
       -location [list $x $y] -buffer_name slew_split_$split -net_name slew_split_net_$split
     puts [format "repair: %s split at (%.0f, %.0f) um for %d loads" $name $x $y [llength $iterms]]
