@@ -524,7 +524,7 @@ Open misses
 .. note::
 
    This list is that of r21, with the tops that the flow now builds (r24,
-   r27 and r32) beside it. The unit is not signed off while it has an
+   r27, r32 and r33) beside it. The unit is not signed off while it has an
    entry.
 
 * Setup at ss_100C_1v60: -0.181 ns on one output, from
@@ -538,7 +538,10 @@ Open misses
   1.313 ns (r21); 142, 37 and 8 pins at ss, tt and ff, worst 2.967 ns, and
   one capacitance pin on r27; 94, 7 and 2 pins, worst 3.001 ns, and one
   capacitance pin on r32. 45 of the pins of r27 and r32 lie on three long
-  clock nets of the tree.
+  clock nets of the tree. r33, built with clock repeaters in the tree
+  stage, has 44, 26 and 25 pins, meets setup on every register path and
+  misses by 0.383 ns on ``scan_out[12]``, and one of its port registers
+  (``u_pkt_buffer2/data_valid_q``) clocks 0.946 ns after the mean at ss.
 * r21's SRAM clock feed was corrected by an edit run by hand on r19's
   routed top. The flow now makes the same correction in its tree stage,
   and every make-built top since r24 has it.

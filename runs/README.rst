@@ -390,6 +390,17 @@ beside this file give the cause and the fix.
      - 0
      - 173,290 (cells only)
      - r27_top_repair
+   * - route-top-21
+     - top
+     - r33, clock repeaters in the tree stage, two slew sessions at the
+       end of the repair stage; GDS and sign-off (SIGNOFF FAIL)
+     - -0.383 (output; registers +0.081)
+     - -0.383
+     - +0.032 (ff)
+     - 0
+     - 0
+     - 180,150 (cells only)
+     - r33_clock_repeaters
    * - eco-1
      - top
      - late change on r16c's routed top, detailed routing stopped

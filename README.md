@@ -43,8 +43,13 @@ r21's), with `slack` (-0.327 ns at ss on one endpoint) and `electrical`
 r32 runs a last repair session of commit 6d18199, which splits slow data
 nets halfway to their loads, on r27's databases: SIGNOFF FAIL on `record`
 alone, with `slack` (-0.228 ns at ss on the same path) and `electrical`
-(94 slew pins at ss, one capacitance pin) open. r32, the latest top built
-by make, is given beside r21 below. The runs r22 to r26 are in
+(94 slew pins at ss, one capacitance pin) open. r33 rebuilds the top
+from its tree stage at commit 305606b's flow, with clock repeaters and two
+slew sessions: every register path meets setup and the slew pins at ss
+fall to 44, but the `clocks` check fails on one port register 0.946 ns
+after the mean (limit 0.5 ns) and one output misses setup by 0.383 ns
+(`runs/r33_clock_repeaters.rst`). r32, the make-built top with the
+fewest failed checks, is given beside r21 below. The runs r22 to r26 are in
 `runs/r22_top_rebuild.rst`, r27 to r32 in `runs/r27_top_repair.rst`. The
 tile's route stage kept its database across these runs because the scan
 stage's new order applies to the top alone; its content stamp was
@@ -123,13 +128,19 @@ Closed:
   smallest tile at 125 permille, mutants and coverage pass
 
 Open (in `signoff/pending`, with each attempt in the run records):
-- top setup: -0.181 ns at ss on one output in r21. In the make-built tops
+- top setup: -0.181 ns at ss on one output in r21. r33 meets setup on
+  every register path (+0.081 ns) and misses by 0.383 ns on
+  `scan_out[12]`, 4.4 ns of buffered wire from tile 3. In the make-built tops
   every output passes, because each scan chain now ends beside its pin;
   r24 missed by -0.659 ns on 7 merge endpoints, r27 by -0.327 ns and r32
   by -0.228 ns on one, a 3.7 mm path from the elastic buffer to the merge
   (attempts r11, r17, r19, r21, r24, r27, r29, r32)
 - top slew: 40 pins over 0.75 ns at ss in r21, 167 in r24, 142 in r27,
-  94 in r32 (attempts r11, r17, r19, r21, r24, r27 and r29 to r32). In r27 they sit
+  94 in r32, 44 in r33 (attempts r11, r17, r19, r21, r24, r27, r29 to
+  r33). In r33 the tree stage repeats clock wires to loads beyond 700 um,
+  and 11 of its pins remain on one register-tree net whose loads lie
+  inside that reach; the other 33 are on five data nets that the slew
+  sessions leave because their midpoints lie beside an SRAM. In r27 they sit
   on 19 nets. 45 pins are on three clock nets of 1.3 to 2.4 mm that the
   tree stage leaves and `repair_design` never touches. The rest are long
   data nets that `repair_design` sees and leaves, and one that still
@@ -142,6 +153,9 @@ Open (in `signoff/pending`, with each attempt in the run records):
   held the detailed router at some tens of violations (r30, r31). The
   clock nets need the tree stage's balancing to see them, which needs the
   top rebuilt from its tree stage
+- top clock: in r33, `u_pkt_buffer2/data_valid_q` clocks 0.946 ns after
+  the mean of the clk port registers at ss (limit 0.5 ns), after the
+  tree stage's repeaters; r32 passes at 0.436 ns
 - the merge's detours: the lower merge column and the channel's met5 are
   at the global router's capacity. Routing blockages over the tile gaps
   (r28) moved the overflow into the channel and the route failed
@@ -179,7 +193,7 @@ off. `signoff run --release` was run on the tile at commit 6ca2d25 and
 gave SIGNOFF PASS, and on r24's top at commit a625214, where it gave
 SIGNOFF FAIL on `slack`, `electrical` and `record`. The ECO has no final
 database, so its configuration was not run. `make signoff` from a clean
-checkout was not run, and neither was `--release` on r27 or r32. What stays open
+checkout was not run, and neither was `--release` on r27, r32 or r33. What stays open
 is listed under Status: the top's setup on one long path and its slew on
 long clock and data nets, and the ECO's detailed routing round the token
 state's old cells in the merge column. The table gives r32 (commit
