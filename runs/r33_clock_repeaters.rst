@@ -218,8 +218,13 @@ and ff the same clock net and the two merge FIFO nets stay over, 26 and
 
 What it lost: ``u_pkt_buffer2/data_valid_q`` clocks 0.946 ns after the
 mean of the clk port registers at ss (0.562 ns at tt), against 0.436 ns
-in r32, so ``clocks`` fails. The branch that clocks it was not traced
-before this record was written. ``scan_out[12]`` misses setup by 0.383
+in r32, so ``clocks`` fails. Its clock path, timed with the flow's own
+script on r33's final database and its extraction at ss, runs through
+``clkbuf_3_7_1_clk_regs`` and then ``clkbuf_leaf_28_clk_regs``, which takes
+1.452 ns against 0.3 to 0.4 ns for every other stage of the tree: the leaf
+buffer's input is the far end of ``clknet_3_7_1_clk_regs``, the same net
+that carries 11 of the slew pins. The port skew and those pins share that
+one cause. ``scan_out[12]`` misses setup by 0.383
 ns in the func mode on a path of 4.4 ns of buffered wire from tile 3's
 scan output, a chain of five ``buf_12`` and ``buf_16`` on 170 to 260 fF
 each. ``make -k checks`` on r33's final netlist: flat timing fails at ss
@@ -232,6 +237,5 @@ registers across the levels and the summed drop (2.008% VDD) pass.
    r33's routed top (``make`` layout picture of its final database).
 
 Next steps, from this run: a reach that covers the register tree's level
-3 nets, the port registers' clock arrival checked after the repeaters and
-balanced with them, and a split buffer placed at the nearest free site
+3 nets (``clknet_3_7_1_clk_regs`` has loads at 486 to 682 um), and a split buffer placed at the nearest free site
 on the way to its loads instead of leaving the net.
