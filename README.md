@@ -154,8 +154,10 @@ Open (in `signoff/pending`, with each attempt in the run records):
   clock nets need the tree stage's balancing to see them, which needs the
   top rebuilt from its tree stage
 - top clock: in r33, `u_pkt_buffer2/data_valid_q` clocks 0.946 ns after
-  the mean of the clk port registers at ss (limit 0.5 ns), after the
-  tree stage's repeaters; r32 passes at 0.436 ns
+  the mean of the clk port registers at ss (limit 0.5 ns); r32 passes at
+  0.436 ns. Its leaf buffer sits at the far end of
+  `clknet_3_7_1_clk_regs`, whose loads lie inside the repeaters' 700 um
+  reach, and takes 1.452 ns; the same net carries 11 of r33's slew pins
 - the merge's detours: the lower merge column and the channel's met5 are
   at the global router's capacity. Routing blockages over the tile gaps
   (r28) moved the overflow into the channel and the route failed
