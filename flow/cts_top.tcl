@@ -206,10 +206,12 @@ proc finish_clock_tree {} {
 # builder's leaf net of four clock gates and two of its trunk nets ran 1.3
 # to 2.4 mm, past 0.75 ns of slew at ss, and repair_design leaves clock
 # nets alone (r27). The root net and the tiles' branch are built to length
-# already.
+# already. With a reach of 700 um (r33), a register-tree net whose loads
+# lay 486 to 682 um out kept 11 pins over the limit at ss, and its far leaf
+# buffer took 1.45 ns, which put a port register 0.95 ns after the mean.
 set clock_repeater_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_repeater_reach 700
-set clock_repeater_step 500
+set clock_repeater_reach 450
+set clock_repeater_step 400
 
 # Move a point that falls on a macro to the nearer of its north and south
 # edges, two rows clear

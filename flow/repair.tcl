@@ -174,6 +174,12 @@ proc split_slow_nets {} {
     dict lappend groups [$net getName] [list $iterm $pin]
   }
 
+  set macro_boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
   set split 0
   dict for {name loads} $groups {
     set iterms [lmap load $loads {lindex $load 0}]
@@ -203,26 +209,35 @@ proc split_slow_nets {} {
     if {abs($x - $driver_x) + abs($y - $driver_y) < $split_min_distance * $dbu} {
       continue
     }
-    set x [expr {($x + $driver_x) / 2.0 / $dbu}]
-    set y [expr {($y + $driver_y) / 2.0 / $dbu}]
-
-    # Leave a net whose midpoint lies on a macro or within 30 um of one.
-    # Its route runs round the macro, and the rows beside the SRAMs (their
-    # gaps, the merge column's edge) had no free site for the buffer: in
-    # r33 two such splits stopped the session (DPL-0036).
-    set reach [expr {30 * $dbu}]
-    set on_macro 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      set box [$inst getBBox]
-      if {[[$inst getMaster] isBlock] && $x * $dbu > [$box xMin] - $reach && $x * $dbu < [$box xMax] + $reach &&
-          $y * $dbu > [$box yMin] - $reach && $y * $dbu < [$box yMax] + $reach} {
-        set on_macro 1
+    # Put the buffer halfway, or, where that point lies on a macro or
+    # within 30 um of one, at the nearest point along the line from the
+    # driver to the loads that is clear of every macro. In r33 two splits
+    # beside SRAMs stopped the session (DPL-0036): the rows in the SRAMs'
+    # gaps and at the merge column's edge had no free site. Leaving such
+    # nets unsplit instead kept 33 slew pins on five data nets there.
+    set clearance [expr {30 * $dbu}]
+    set location ""
+    foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
+      set point_x [expr {$driver_x + $fraction * ($x - $driver_x)}]
+      set point_y [expr {$driver_y + $fraction * ($y - $driver_y)}]
+      set clear 1
+      foreach box $macro_boxes {
+        if {$point_x > [$box xMin] - $clearance && $point_x < [$box xMax] + $clearance &&
+            $point_y > [$box yMin] - $clearance && $point_y < [$box yMax] + $clearance} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set location [list [expr {$point_x / $dbu}] [expr {$point_y / $dbu}]]
+        break
       }
     }
-    if {$on_macro} {
-      puts "repair: $name left, its midpoint lies on a macro or beside one"
+    if {$location eq ""} {
+      puts "repair: $name left, no point between its driver and loads lies 30 um clear of the macros"
       continue
     }
+    lassign $location x y
     insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $split_buffer \
       -location [list $x $y] -buffer_name slew_split_$split -net_name slew_split_net_$split
     puts [format "repair: %s split at (%.0f, %.0f) um for %d loads" $name $x $y [llength $iterms]]

@@ -121,9 +121,12 @@ set register_block_density 0.5
 set tie_separation 2
 
 # Keep a room free beside the token state in the merge column for the late
-# change's logic. The room is filled only with filler cells.
+# change's logic. The room is filled only with filler cells. The change
+# adds 234 cells (about 2,300 um2); a room of 60 x 60 um had no routing
+# left for them, and its ECO runs stalled at 3,200 to 4,800 router
+# violations (r27 record), so the room is 100 x 100 um.
 set eco_room_cells {u_ring_merge/u_state_a/* u_ring_merge/u_state_b/*}
-set eco_room_size {60 60}
+set eco_room_size {100 100}
 
 # Clock tree
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
