@@ -116,8 +116,12 @@ proc module_of {name} {
 set new_cells [dict filter $patched_insts script {name entry} {in_modules $name}]
 set room_center [list [expr {($room_x0 + $room_x1) / 2}] [expr {($room_y0 + $room_y1) / 2}]]
 
-# Take a module's area from the 5th to the 95th percentile of its old
-# cells, joined with the room. The three modules' areas joined reached the
+# Keep the logic of the modules named in eco_room_modules inside the room.
+# Placed among their old cells, the token state's new logic landed in the
+# merge column's densest routing, and the router stalled at 3,200 to 4,800
+# violations whatever else was tried (r27 record). Take any other module's
+# area from the 5th to the 95th percentile of its old cells, joined with
+# the room. The three modules' areas joined reached the
 # checker's output registers beside packet buffer 3, and the token state's
 # logic drifted there into the prefetch FIFOs.
 set areas {}
@@ -130,7 +134,7 @@ foreach module $eco_modules {
       lappend ys [lindex $entry 1]
     }
   }
-  if {[llength $xs] == 0} {
+  if {[llength $xs] == 0 || $module in $eco_room_modules} {
     dict set areas $module [list $room_x0 $room_y0 $room_x1 $room_y1]
     continue
   }

@@ -9,6 +9,9 @@ set design_json $results/design.json
 
 # Replace these instances whole with the patched netlist's
 set eco_modules {u_ring_merge/u_state_a u_ring_merge/u_state_b u_checker}
+# Modules whose logic goes into the room kept at placement; their flops
+# keep the sites of the frozen flops of their names
+set eco_room_modules {u_ring_merge/u_state_a u_ring_merge/u_state_b}
 
 # Sites kept free on each side of a new cell when it is legalized
 set eco_padding 2
