@@ -149,8 +149,46 @@ proc move_off_macros {insts} {
 # the detailed router at 79 violations for ten minutes a pass.
 set split_buffer sky130_fd_sc_hd__buf_8
 set split_min_distance 100
+# Filler area in um2 that a split point needs within 15 um, about four
+# times a buf_8's
+set split_free_area 70
+# Sum the filler cells' area, the room that legalization may clear, in
+# bins of 10 um
+proc filler_bins {} {
+  global fill_cells dbu
+  set bins {}
+  set bin [expr {10 * $dbu}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $fill_cells} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]]
+    dict incr bins $key [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+  }
+  return $bins
+}
+
+# Free area in um2 within 15 um of a point, from the filler bins
+proc free_area_near {bins x y} {
+  global dbu
+  set bin [expr {10 * $dbu}]
+  set i [expr {int($x) / $bin}]
+  set j [expr {int($y) / $bin}]
+  set area 0
+  for {set di -1} {$di <= 1} {incr di} {
+    for {set dj -1} {$dj <= 1} {incr dj} {
+      set key [list [expr {$i + $di}] [expr {$j + $dj}]]
+      if {[dict exists $bins $key]} {
+        incr area [dict get $bins $key]
+      }
+    }
+  }
+  return [expr {$area / double($dbu * $dbu)}]
+}
+
 proc split_slow_nets {} {
-  global split_buffer split_min_distance dbu
+  global split_buffer split_min_distance split_free_area dbu
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
@@ -174,12 +212,7 @@ proc split_slow_nets {} {
     dict lappend groups [$net getName] [list $iterm $pin]
   }
 
-  set macro_boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macro_boxes [$inst getBBox]
-    }
-  }
+  set free_bins [filler_bins]
   set split 0
   dict for {name loads} $groups {
     set iterms [lmap load $loads {lindex $load 0}]
@@ -209,37 +242,41 @@ proc split_slow_nets {} {
     if {abs($x - $driver_x) + abs($y - $driver_y) < $split_min_distance * $dbu} {
       continue
     }
-    # Put the buffer halfway, or, where that point lies on a macro or
-    # within 30 um of one, at the nearest point along the line from the
-    # driver to the loads that is clear of every macro. In r33 two splits
-    # beside SRAMs stopped the session (DPL-0036): the rows in the SRAMs'
-    # gaps and at the merge column's edge had no free site. Leaving such
-    # nets unsplit instead kept 33 slew pins on five data nets there.
-    set clearance [expr {30 * $dbu}]
+    # Put the buffer halfway, or, where too little room is free there, at
+    # the nearest point along the line from the driver to the loads with
+    # room. In r33 two splits beside SRAMs stopped the session (DPL-0036):
+    # the rows in the SRAMs' gaps and at the merge column's edge had no
+    # free site. Leaving every net whose midpoint lay within 30 um of a
+    # macro instead kept 33 slew pins on five data nets there, three of
+    # them in the channel, where every point lies that near a macro.
     set location ""
     foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
       set point_x [expr {$driver_x + $fraction * ($x - $driver_x)}]
       set point_y [expr {$driver_y + $fraction * ($y - $driver_y)}]
-      set clear 1
-      foreach box $macro_boxes {
-        if {$point_x > [$box xMin] - $clearance && $point_x < [$box xMax] + $clearance &&
-            $point_y > [$box yMin] - $clearance && $point_y < [$box yMax] + $clearance} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
+      if {[free_area_near $free_bins $point_x $point_y] >= $split_free_area} {
         set location [list [expr {$point_x / $dbu}] [expr {$point_y / $dbu}]]
         break
       }
     }
     if {$location eq ""} {
-      puts "repair: $name left, no point between its driver and loads lies 30 um clear of the macros"
+      puts "repair: $name left, no point between its driver and loads has $split_free_area um2 free within 15 um"
       continue
     }
     lassign $location x y
     insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $split_buffer \
       -location [list $x $y] -buffer_name slew_split_$split -net_name slew_split_net_$split
+
+    # A buffer inside a fence joins the fence's group, or the legalizer
+    # must take it out of the fence. In r33 one split buffer moved into the
+    # merge column found no site within 60 um outside it (DPL-0036).
+    set inst [[ord::get_db_block] findInst slew_split_$split]
+    foreach region [[ord::get_db_block] getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x * $dbu >= [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu < [$box yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+        }
+      }
+    }
     puts [format "repair: %s split at (%.0f, %.0f) um for %d loads" $name $x $y [llength $iterms]]
     incr split
   }
