@@ -79,7 +79,8 @@ if {[info exists route_global_again] && $route_global_again} {
   }
   detailed_placement
   global_route -end_incremental -allow_congestion
-  global_route -congestion_report_file $results/5_route_congestion_final.rpt {*}$global_route_options
+  global_route -congestion_report_file $results/5_route_congestion_final.rpt {*}$global_route_options \
+    {*}[expr {[info exists route_final_allow_congestion] && $route_final_allow_congestion ? "-allow_congestion" : ""}]
   puts "route: global routing again after [expr {[clock seconds] - $start}] s"
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
   detailed_placement

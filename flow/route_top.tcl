@@ -23,6 +23,12 @@ foreach left [lrange $tile_boxes 0 end-1] right [lrange $tile_boxes 1 end] {
 # incremental routes end congested here
 set route_global_again 1
 
+# Let the detailed router take a few overflowed gcells from the last full
+# global route. With the late change's room at 100 x 100 um (r34), that
+# route ended with overflow of one track in 55 gcells of the merge column
+# just below the room, and the stage stopped (GRT-0116).
+set route_final_allow_congestion 1
+
 # Repair hold at ss in the global part as well. Tile outputs into the SRAMs'
 # data inputs read -0.888 ns at ss on the routed top where the fast corner
 # alone had been repaired (r16).
