@@ -177,6 +177,16 @@ foreach {name patterns box} $fences {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+
+  # Optionally extend the merge column into the south strip under packet
+  # buffer 3, for the prefetch FIFOs
+  if {$name eq "merge_column" && [info exists merge_column_extension] && $merge_column_extension} {
+    set extension [list [expr {[$last_box xMin] / double($dbu)}] $core_y0 \
+      [lindex $box 0] [expr {$sram_y - $macro_halo}]]
+    odb::dbBox_create $region {*}[lmap value $extension {expr {round($value * $dbu)}}]
+    puts [format "floorplan: merge column extended under packet buffer 3 by %.0f x %.0f um" \
+      [expr {[lindex $extension 2] - [lindex $extension 0]}] [expr {[lindex $extension 3] - [lindex $extension 1]}]]
+  }
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {

@@ -106,8 +106,10 @@ if {[info exists eco_room_cells]} {
   }
   set column [lindex [[$block findRegion merge_column] getBoundaries] 0]
   lassign [lmap value $eco_room_size {expr {round($value * $dbu)}}] width height
-  set x0 [expr {round($sum_x / $count) - $width / 2}]
-  set y0 [expr {round($sum_y / $count) - $height / 2}]
+  # The room's centre may be offset from the token state's centroid
+  lassign [expr {[info exists eco_room_offset] ? $eco_room_offset : {0 0}}] offset_x offset_y
+  set x0 [expr {round($sum_x / $count + $offset_x * $dbu) - $width / 2}]
+  set y0 [expr {round($sum_y / $count + $offset_y * $dbu) - $height / 2}]
   set x0 [expr {min(max($x0, [$column xMin]), [$column xMax] - $width)}]
   set y0 [expr {min(max($y0, [$column yMin]), [$column yMax] - $height)}]
   set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_pitch) * $site_pitch}]

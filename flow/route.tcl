@@ -82,6 +82,16 @@ if {[info exists route_global_again] && $route_global_again} {
   global_route -congestion_report_file $results/5_route_congestion_final.rpt {*}$global_route_options \
     {*}[expr {[info exists route_final_allow_congestion] && $route_final_allow_congestion ? "-allow_congestion" : ""}]
   puts "route: global routing again after [expr {[clock seconds] - $start}] s"
+
+  # Stop here for an experiment judged at global route: report the
+  # overflow, the nets that the global route takes far round, and timing
+  if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+    source flow/route_detours.tcl
+    estimate_parasitics -global_routing
+    report_stage route 5_route_global_stop
+    write_db $results/5_route_global_stop.odb
+    exit
+  }
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
   detailed_placement
   global_connect
