@@ -127,6 +127,7 @@ set tie_separation 2
 # violations (r27 record), so the room is 100 x 100 um.
 set eco_room_cells {u_ring_merge/u_state_a/* u_ring_merge/u_state_b/*}
 set eco_room_size {100 100}
+set eco_room_offset {0 100}
 
 # Clock tree
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
