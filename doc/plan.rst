@@ -567,14 +567,19 @@ address pins sit low on the east face.
        port 1 address pins, since the gaps carry routing alone.
 
 The late change needs new logic beside the token state, not a metal-only
-edit, so no spare cells are placed. Instead a room of 60 x 60 um is kept
-free in the merge column, centred on the token state as the first
-placement puts it. Fixed filler cells hold it through placement, the clock
-tree and routing, and the route stage hands it back to ordinary filler
-before the final fill. The placement stage writes its corners to
-``build/rsu_top/eco_room.txt``, and the ECO places its new cells there
-after removing the filler. The change adds about 220 cells and 1,600 um2
-(16 flip-flops), under half of the room.
+edit, so no spare cells are placed. Instead a room of 100 x 100 um is
+kept free in the merge column, 100 um above the token state's centroid as
+the first placement puts it. Fixed filler cells hold it through placement,
+the clock tree and routing, and the route stage hands it back to ordinary
+filler before the final fill. The placement stage writes its corners to
+``build/rsu_top/eco_room.txt``, and the ECO places the token state's new
+logic there after removing the filler; the flops keep the frozen flops'
+sites. The change adds about 220 cells and 1,600 um2 (16 flip-flops).
+A room of 60 x 60 um left no routing for the change's nets in the
+column's dense lower part, and one of 100 x 100 um centred on the token
+state pushed logic into that part until the top no longer routed; 100 um
+higher, in the column's upper part, the last full global route has no overflow
+(runs r27, r34 and e1).
 
 Pins
 ----

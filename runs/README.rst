@@ -478,3 +478,60 @@ beside this file give the cause and the fix.
      - 3,239 (router)
      - \-
      - r27_top_repair
+   * - slew-trial
+     - top
+     - r33's shift-repaired database, the slew session with splits placed
+       by free room (commit da4e308); 6 nets split, routed and extracted;
+       not carried further
+     - +0.078
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - r34_top_rebuild
+   * - route-top-22
+     - top
+     - r34, room of 100 x 100 um centred on the token state, clock
+       repeaters from 450 um; detailed part's last full global route
+       overflowed (55 gcells), detailed routing stopped after five passes
+     - -1.845
+     - -20.627
+     - -0.347 (global routes)
+     - 55
+     - 5,030 (router)
+     - \-
+     - r34_top_rebuild
+   * - grt-room-e0
+     - top
+     - r34's global part, detailed part stopped at its last full global
+       route: 82 nets more than 500 um beyond twice their span
+     - -9.646
+     - -17.266
+     - -0.347 (global routes)
+     - 55
+     - \-
+     - \-
+     - r34_top_rebuild
+   * - grt-room-e1
+     - top
+     - room 100 um higher, placement to the detailed part's last full
+       global route: 25 such nets
+     - +0.501
+     - 0
+     - +0.025 (global routes)
+     - 0
+     - \-
+     - \-
+     - r34_top_rebuild
+   * - grt-room-e5
+     - top
+     - as e1 with the merge column's fence extended under packet buffer
+       3; legalization failed on 48 buffers (DPL-0036)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r34_top_rebuild
