@@ -535,3 +535,14 @@ beside this file give the cause and the fix.
      - \-
      - \-
      - r34_top_rebuild
+   * - route-top-23
+     - top
+     - r35, e1 routed in detail: 0 router violations after 58 minutes; in
+       its antenna rounds when this row was written
+     - +0.438 (last global route)
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+     - r34_top_rebuild

@@ -216,3 +216,30 @@ column's lower part, where the source buses arrive and routing was
 already the densest. 100 um higher it lies in the column's upper part,
 whose routing was nearly free in r24 (2 to 23% of met3 at y 350 to
 550 um). Commit dce795e sets the offset, and r35 routes e1 in detail.
+
+r35
+---
+
+r35 runs the route stage's detailed part (by hand, with the recipe's
+command) on e1's global part at commit dce795e, then the repair and finish
+stages by make with 12 threads. Its last full global route read setup
++0.438 ns at ss after the route stage's repairs and antenna diodes, with no
+overflow. The detailed router took r33's pace again, about 3 minutes a
+pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Violations after passes 1 to 9
+     - Detailed routing
+   * - r33
+     - 16,962, 10,169, 9,744, 3,327, 1,618, 965, 602, 439, 378
+     - 0 after 64 min
+   * - r35
+     - 16,801, 10,539, 10,451, 2,600, 959, 585, 408, 235, 186
+     - 0 after 58 min
+
+The antenna rounds then found 95 nets, and 12 after the first round.
+At the time of this record r35's route stage was in its second antenna
+round's detailed routing; its repair, finish and sign-off are not in it.

@@ -48,7 +48,16 @@ from its tree stage at commit 305606b's flow, with clock repeaters and two
 slew sessions: every register path meets setup and the slew pins at ss
 fall to 44, but the `clocks` check fails on one port register 0.946 ns
 after the mean (limit 0.5 ns) and one output misses setup by 0.383 ns
-(`runs/r33_clock_repeaters.rst`). r32, the make-built top with the
+(`runs/r33_clock_repeaters.rst`). r34 rebuilt the top from its
+placement (commit d941990) with clock repeaters from 450 um, slew splits
+placed where filler room is free, and the late change's room grown to
+100 x 100 um and centred on the token state: its last full global route
+overflowed in the merge column and its detailed routing was stopped.
+Judged at global route, the room 100 um higher (experiment e1, commit
+dce795e) leaves no overflow and setup at +0.501 ns; r35 routes e1 in
+detail (`runs/r34_top_rebuild.rst`); its detailed routing reached 0
+violations in 58 minutes, and it had not reached its repair stage when
+these documents were written, so none of its figures is given here. r32, the make-built top with the
 fewest failed checks, is given beside r21 below. The runs r22 to r26 are in
 `runs/r22_top_rebuild.rst`, r27 to r32 in `runs/r27_top_repair.rst`. The
 tile's route stage kept its database across these runs because the scan
@@ -137,30 +146,31 @@ Open (in `signoff/pending`, with each attempt in the run records):
   (attempts r11, r17, r19, r21, r24, r27, r29, r32)
 - top slew: 40 pins over 0.75 ns at ss in r21, 167 in r24, 142 in r27,
   94 in r32, 44 in r33 (attempts r11, r17, r19, r21, r24, r27, r29 to
-  r33). In r33 the tree stage repeats clock wires to loads beyond 700 um,
-  and 11 of its pins remain on one register-tree net whose loads lie
-  inside that reach; the other 33 are on five data nets that the slew
-  sessions leave because their midpoints lie beside an SRAM. In r27 they sit
-  on 19 nets. 45 pins are on three clock nets of 1.3 to 2.4 mm that the
-  tree stage leaves and `repair_design` never touches. The rest are long
-  data nets that `repair_design` sees and leaves, and one that still
-  detours round the lower merge column. The repair stage's last session
-  now splits such data nets halfway to their failing loads (commit
-  6d18199; in its run r32, 49 data pins stay over, on nets that the
-  session timed without wires until it routed them);
-  splitting clock nets moved branches of the register
-  tree (r29), and splits in the first session or beside their drivers
-  held the detailed router at some tens of violations (r30, r31). The
-  clock nets need the tree stage's balancing to see them, which needs the
-  top rebuilt from its tree stage
+  r33). In r33, 11 pins remained on one register-tree net whose loads
+  lay inside the tree stage's 700 um repeater reach, and 33 on five data
+  nets that the slew sessions left because their midpoints lay beside an
+  SRAM. The reach is now 450 um (commit d941990), and the slew split now
+  moves along the line from driver to loads to the first point with free
+  room, and puts a buffer that lands in a fence into the fence's group
+  (commit da4e308): tried on r33's shift-repaired database, it split all
+  six nets and left 19 pins over at ss after routing, against 46, 11 of
+  them on that clock net. No top with both changes has been signed off
+  yet (r35)
 - top clock: in r33, `u_pkt_buffer2/data_valid_q` clocks 0.946 ns after
   the mean of the clk port registers at ss (limit 0.5 ns); r32 passes at
-  0.436 ns. Its leaf buffer sits at the far end of
-  `clknet_3_7_1_clk_regs`, whose loads lie inside the repeaters' 700 um
-  reach, and takes 1.452 ns; the same net carries 11 of r33's slew pins
-- the merge's detours: the lower merge column and the channel's met5 are
-  at the global router's capacity. Routing blockages over the tile gaps
-  (r28) moved the overflow into the channel and the route failed
+  0.436 ns. Its leaf buffer sat at the far end of
+  `clknet_3_7_1_clk_regs`, whose loads lay inside the repeaters' 700 um
+  reach, and took 1.452 ns; with a reach of 450 um that net's loads are
+  repeated (r34, r35), not yet signed off
+- the merge's detours: the merge column holds 57,300 um2 of cells in
+  116,500 um2, 46,500 um2 of them the five source FIFOs, and its lower
+  part, where the source buses arrive, is the densest routing of the top.
+  On r33's and r34's global routes some 80 nets ran more than 500 um
+  beyond twice their pins' span, up to 7 mm for a 250 um net. With the
+  room for the late change moved into the column's upper part (e1) there
+  are 25 such nets, the longest 2.9 mm. Routing blockages over the tile
+  gaps (r28) moved the overflow into the channel and the route failed;
+  a fence extended under packet buffer 3 (e5) failed legalization
 - `make signoff` from a clean checkout has not been run; r22 to r32 reused
   the stages of earlier builds through their content stamps
 - the late change as an ECO (`make eco`): the edit is built and equivalent
@@ -172,9 +182,12 @@ Open (in `signoff/pending`, with each attempt in the run records):
   spacing of the new cells (eco-5), the token state's logic moved up the
   column (eco-6, 45,422 after two passes) and a full route of the edited
   top (eco-7, 3,239 after nine passes, losing 10 to 15% a pass) did not
-  converge either. The room for the change must be made larger at the
-  top's placement, which needs the top rebuilt. The ECO has no final
-  database, hand-off view or sign-off
+  converge either. Those runs placed the change's logic among the old
+  cells, outside the 60 x 60 um room. The room is now 100 x 100 um in
+  the column's upper part (commit dce795e), and the ECO places the token
+  state's new logic inside it (commit 6cc2c85); the ECO has not yet run
+  on a top built with that room. The ECO has no final database, hand-off
+  view or sign-off
 - release 1.0 has not been made (see below)
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
