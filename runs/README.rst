@@ -537,8 +537,10 @@ beside this file give the cause and the fix.
      - r34_top_rebuild
    * - route-top-23
      - top
-     - r35, e1 routed in detail: 0 router violations after 58 minutes; in
-       its antenna rounds when this row was written
+     - r35, e1 routed in detail: 0 router violations after 58 minutes,
+       three antenna rounds; route stage done, extracted setup at ss
+       -0.750 ns before the repair stage, which was running when this row
+       was written
      - +0.438 (last global route)
      - 0
      - \-

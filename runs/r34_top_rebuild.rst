@@ -240,6 +240,13 @@ pass:
      - 16,801, 10,539, 10,451, 2,600, 959, 585, 408, 235, 186
      - 0 after 58 min
 
-The antenna rounds then found 95 nets, and 12 after the first round.
-At the time of this record r35's route stage was in its second antenna
-round's detailed routing; its repair, finish and sign-off are not in it.
+The antenna rounds then found 95 nets, 12 after the first round and 3
+after the second, each round a full detailed route again (the second
+took some 40 passes at 5 violations before it reached 0); the route
+stage ended with no antenna violation after 12,921 s, against 8,453 s in
+r33. The repair stage's first session read r35's route with its
+extraction at ss: setup -0.750 ns, hold at ss -0.922 ns, 105 slew pins
+(r33: -1.215 ns, -0.842 ns, 75), and +0.035 ns, +0.031 ns and 64 pins
+after its repair, before its routing. At the time of this record that
+session was routing; r35's later sessions, finish and sign-off are not in
+it.

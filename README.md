@@ -55,9 +55,11 @@ placed where filler room is free, and the late change's room grown to
 overflowed in the merge column and its detailed routing was stopped.
 Judged at global route, the room 100 um higher (experiment e1, commit
 dce795e) leaves no overflow and setup at +0.501 ns; r35 routes e1 in
-detail (`runs/r34_top_rebuild.rst`); its detailed routing reached 0
-violations in 58 minutes, and it had not reached its repair stage when
-these documents were written, so none of its figures is given here. r32, the make-built top with the
+detail (`runs/r34_top_rebuild.rst`); its route stage ended with no
+router or antenna violation, and its repair stage had begun (setup
+-0.750 ns at ss on the extracted route, +0.035 ns after the first
+session's repair, before its routing) when these documents were
+written, so no sign-off figure of r35 is given here. r32, the make-built top with the
 fewest failed checks, is given beside r21 below. The runs r22 to r26 are in
 `runs/r22_top_rebuild.rst`, r27 to r32 in `runs/r27_top_repair.rst`. The
 tile's route stage kept its database across these runs because the scan
