@@ -328,6 +328,17 @@ foreach inst $old_flops {
 
 # Trace the scan chains: each flop's and scan output buffer's predecessor,
 # through any buffer or delay cell on the link
+# Remove a net's wire before its pins change. A wire names its pins by their
+# index in the database, and a destroyed cell's index is given to the next
+# new cell, so a wire left on a removed pin later names a pin of another cell
+# (the router then stops with DRT-0106).
+proc unwire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 proc chain_driver {net} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -482,19 +493,28 @@ dict for {name entry} $new_cells {
 # signal pins into 100 um2 there, where the frozen column has about 40 at
 # most.
 set new_insts [lmap name [dict keys $new_cells] {$block findInst $name}]
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 foreach reach $eco_filler_reach {
   foreach inst $new_insts {
     dpl::set_padding_inst $inst $eco_padding $eco_padding
   }
   set cleared [clear_fillers $new_insts [expr {round($reach * $dbu)}]]
+
+  # Lock the other cells only once the fillers are cleared, and unlock them
+  # right after legalizing. A handle kept across the clearing writes into
+  # the slot of a destroyed filler, which the database then gives to two
+  # new cells: the second overwrote the first, and the router stopped on
+  # the pins left behind (DRT-0106).
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   catch {detailed_placement}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   foreach inst $new_insts {
     dpl::set_padding_inst $inst 0 0
   }
@@ -503,9 +523,6 @@ foreach reach $eco_filler_reach {
   if {!$failed} {
     break
   }
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
 }
 if {$failed} {
   error $message
@@ -651,8 +668,10 @@ dict for {index chain} $chains {
     if {$old_net ne "NULL"} {
       $pin disconnect
       lappend touched_nets_after $old_net
+      unwire $old_net
     }
     $pin connect $net
+    unwire $net
     incr relinked
   }
   set flops [lrange $kept 1 end-1]
@@ -727,6 +746,12 @@ while {[llength $candidates] > 0} {
       }
     }
     puts $swept_report $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        unwire $net
+      }
+    }
     odb::dbInst_destroy $inst
     incr swept
   }
