@@ -79,7 +79,9 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call extract_corner,$(corner))))
 # s_axi_wstrb). Two last slow sessions repair slew alone on the routes
 # that the hold sessions left. The second one reads the routes of the
 # first one's buffers, which it timed without wires: after r32's single
-# session, 94 pins were over at ss against 59 estimated.
+# session, 94 pins were over at ss against 59 estimated. A last session
+# fixes what those leave: port registers clocked early, and slow nets with
+# no room on the line from driver to loads (r35).
 build/rsu_top/6_repair.inputs: SETTINGS = $(OPENROAD_VERSION)
 build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl flow/extract.tcl flow/pnr.mk $(call stage_scripts,rsu_top)
 build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_ss_100C_1v60.spef
@@ -100,7 +102,11 @@ build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_
 	  STAGE_OUTPUT=6_repair_slew)
 	$(call run_stage,rsu_top,extract,6_repair_slew_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
 	  ODB=build/rsu_top/6_repair_slew.odb SPEF=build/rsu_top/6_repair_slew_ss_100C_1v60.spef)
-	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=slow REPAIR_STEPS=slew STAGE_INPUT=6_repair_slew \
+	$(call run_stage,rsu_top,repair,6_repair_slew2,STAGE_ROLES=slow REPAIR_STEPS=slew STAGE_INPUT=6_repair_slew \
+	  STAGE_OUTPUT=6_repair_slew2)
+	$(call run_stage,rsu_top,extract,6_repair_slew2_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+	  ODB=build/rsu_top/6_repair_slew2.odb SPEF=build/rsu_top/6_repair_slew2_ss_100C_1v60.spef)
+	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=slow REPAIR_STEPS=fix STAGE_INPUT=6_repair_slew2 \
 	  STAGE_OUTPUT=6_repair)
 
 # Timing of a routed top in every mode and corner, one session each, as

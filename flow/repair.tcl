@@ -187,7 +187,37 @@ proc free_area_near {bins x y} {
   return [expr {$area / double($dbu * $dbu)}]
 }
 
-proc split_slow_nets {} {
+# The point in um nearest to (x, y), in steps of one bin up to $rings bins
+# away, with the split's free area within 15 um of it, or "" if none
+proc free_point_near {bins x y rings} {
+  global dbu split_free_area
+  set bin [expr {10 * $dbu}]
+  for {set ring 0} {$ring <= $rings} {incr ring} {
+    set best ""
+    for {set di -$ring} {$di <= $ring} {incr di} {
+      for {set dj -$ring} {$dj <= $ring} {incr dj} {
+        if {max(abs($di), abs($dj)) != $ring} {
+          continue
+        }
+        set point_x [expr {$x + $di * $bin}]
+        set point_y [expr {$y + $dj * $bin}]
+        set distance [expr {abs($di) + abs($dj)}]
+        if {($best eq "" || $distance < [lindex $best 0]) &&
+            [free_area_near $bins $point_x $point_y] >= $split_free_area} {
+          set best [list $distance [expr {$point_x / $dbu}] [expr {$point_y / $dbu}]]
+        }
+      }
+    }
+    if {$best ne ""} {
+      return [lrange $best 1 2]
+    }
+  }
+  return ""
+}
+
+# Split the slow nets. With rings above 0, a split point may also lie up to
+# that many 10 um bins off the line from driver to loads.
+proc split_slow_nets {{rings 0}} {
   global split_buffer split_min_distance split_free_area dbu
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -253,13 +283,14 @@ proc split_slow_nets {} {
     foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
       set point_x [expr {$driver_x + $fraction * ($x - $driver_x)}]
       set point_y [expr {$driver_y + $fraction * ($y - $driver_y)}]
-      if {[free_area_near $free_bins $point_x $point_y] >= $split_free_area} {
-        set location [list [expr {$point_x / $dbu}] [expr {$point_y / $dbu}]]
+      set location [free_point_near $free_bins $point_x $point_y $rings]
+      if {$location ne ""} {
         break
       }
     }
     if {$location eq ""} {
-      puts "repair: $name left, no point between its driver and loads has $split_free_area um2 free within 15 um"
+      puts "repair: $name left, no point between its driver and loads has $split_free_area um2 free within\
+        [expr {15 + 10 * $rings}] um"
       continue
     }
     lassign $location x y
@@ -410,7 +441,10 @@ proc port_registers {} {
   return [dict values $registers]
 }
 
-proc pull_in_late_port_registers {limit} {
+# Clock arrival at ss of each port register's clock pin, grouped by clock:
+# a dict of clock names, each a dict of clock pins (database terms) and
+# their arrivals in ns
+proc port_register_arrivals {} {
   set clock_pins {}
   foreach pin [get_pins -hierarchical */CLK] {
     dict set clock_pins [sta::sta_to_db_pin $pin] $pin
@@ -428,6 +462,11 @@ proc pull_in_late_port_registers {limit} {
     }
     dict set groups [get_property [lindex $clocks 0] name] $iterm [expr {[$path arrival] * 1e9}]
   }
+  return $groups
+}
+
+proc pull_in_late_port_registers {limit} {
+  set groups [port_register_arrivals]
   set pulled 0
   dict for {clock arrivals} $groups {
     set values [dict values $arrivals]
@@ -455,6 +494,73 @@ proc pull_in_late_port_registers {limit} {
     }
   }
   return $pulled
+}
+
+# Give each port register whose clock arrives more than $limit ns before
+# the mean of its clock's port registers a clock delay cell at its clock
+# pin: of the cells below, the one that brings it nearest the mean without
+# taking it past the mean by more than the limit or lowering the worst setup
+# slack below its value before or zero. In r35 three checker rail registers
+# clocked up to 0.72 ns before the mean of the clk port registers at ss
+# (sign-off's limit 0.5 ns), on leaf buffers near the root of the tree.
+set clock_delay_cells {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+proc delay_early_port_registers {limit} {
+  global block clock_delay_cells
+  set clock_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set delayed 0
+  dict for {clock arrivals} [port_register_arrivals] {
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict for {iterm arrival} $arrivals {
+      if {$mean - $arrival <= $limit} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      set pin [dict get $clock_pins $iterm]
+      set floor [expr {min([sta::worst_slack -max], 0.0)}]
+      insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed
+
+      # The buffer takes the name of the register's module in front
+      set buffer ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set buffer [[$other getInst] getName]
+        }
+      }
+      set best ""
+      set best_gap ""
+      foreach cell $clock_delay_cells {
+        replace_cell $buffer $cell
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        set gap [expr {$mean - [$path arrival] * 1e9}]
+        if {$gap < -$limit || [sta::worst_slack -max] < $floor} {
+          continue
+        }
+        if {$best eq "" || abs($gap) < abs($best_gap)} {
+          set best $cell
+          set best_gap $gap
+        }
+      }
+      if {$best eq ""} {
+        set best [lindex $clock_delay_cells 0]
+        set after "none meets the conditions"
+      } else {
+        set after [format "%.3f ns before the mean after it" $best_gap]
+      }
+      replace_cell $buffer $best
+      puts [format "repair: %s clocked %.3f ns before the mean of %d %s port registers at %.3f ns, %s %s put at its clock pin, %s" \
+        $name [expr {$mean - $arrival}] [llength $values] $clock $mean $best $buffer $after]
+      incr delayed
+    }
+  }
+  return $delayed
 }
 
 # Note each instance's place and each net's pins, to find what the repair
@@ -492,6 +598,16 @@ if {$repair_steps eq "slew"} {
   # sign-off with 40 pins over the limit at ss.
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
   puts "repair: [split_slow_nets] nets split for slew"
+} elseif {$repair_steps eq "fix"} {
+
+  # The last violations on the routed top: port registers clocked early,
+  # and slow nets that the slew sessions left for want of room on the line
+  # from driver to loads. r35 left two such nets in the register block, 20
+  # pins over the slew limit at ss with their diodes, and three checker
+  # registers 0.72 ns before the mean of the clk port registers.
+  puts "repair: [delay_early_port_registers 0.35] port registers given a clock delay"
+  repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+  puts "repair: [split_slow_nets 5] nets split for slew"
 } elseif {$stage_roles eq "slow"} {
   pull_in_late_port_registers 0.4
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
