@@ -51,9 +51,9 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_extract_corner,$(corner))))
 
 # The change on the frozen routed database. The first session swaps the
 # changed modules' cells and routes them, then setup and hold are repaired
-# on extracted parasitics as the frozen top's repair stage does, and a last
-# session fixes early port registers and slow nets as the frozen top's last
-# session does: the change replaces the checker's rail registers.
+# on extracted parasitics as the frozen top's repair stage does, and the
+# frozen top's fix and last fast sessions follow: the change replaces the
+# checker's rail registers.
 ECO_EDITS := STAGE_EDITS=flow/eco.tcl ECO_FROZEN=$(ECO)/frozen_cells.txt ECO_PATCHED=$(ECO)/patched_cells.txt \
   ECO_ROOM=$(dir $(ECO_INPUT))eco_room.txt
 $(ECO)/6_eco.inputs: SETTINGS = $(OPENROAD_VERSION) $(ECO_INPUT)
@@ -73,7 +73,11 @@ $(ECO)/6_eco.odb: $(ECO)/6_eco.inputs
 	$(call run_stage,rsu_top_eco,repair,6_eco_fast,STAGE_ROLES=fast STAGE_INPUT=6_eco_setup STAGE_OUTPUT=6_eco_fast)
 	$(call run_stage,rsu_top_eco,extract,6_eco_fast_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
 	  ODB=$(ECO)/6_eco_fast.odb SPEF=$(ECO)/6_eco_fast_ss_100C_1v60.spef)
-	$(call run_stage,rsu_top_eco,repair,6_eco,STAGE_ROLES=slow REPAIR_STEPS=fix STAGE_INPUT=6_eco_fast STAGE_OUTPUT=6_eco)
+	$(call run_stage,rsu_top_eco,repair,6_eco_fix,STAGE_ROLES=slow REPAIR_STEPS=fix STAGE_INPUT=6_eco_fast \
+	  STAGE_OUTPUT=6_eco_fix)
+	$(call run_stage,rsu_top_eco,extract,6_eco_fix_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
+	  ODB=$(ECO)/6_eco_fix.odb SPEF=$(ECO)/6_eco_fix_ff_n40C_1v95.spef)
+	$(call run_stage,rsu_top_eco,repair,6_eco,STAGE_ROLES=fast STAGE_INPUT=6_eco_fix STAGE_OUTPUT=6_eco)
 
 # Final database, netlist, GDS and picture
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/6_eco.odb flow/finish.tcl

@@ -79,9 +79,10 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call extract_corner,$(corner))))
 # s_axi_wstrb). Two last slow sessions repair slew alone on the routes
 # that the hold sessions left. The second one reads the routes of the
 # first one's buffers, which it timed without wires: after r32's single
-# session, 94 pins were over at ss against 59 estimated. A last session
-# fixes what those leave: port registers clocked early, and slow nets with
-# no room on the line from driver to loads (r35).
+# session, 94 pins were over at ss against 59 estimated. A fix session
+# then mends what those leave: port registers clocked early or late, and
+# slow nets with no room on the line from driver to loads (r35), and a
+# last fast session repairs the hold that its clock delays cost.
 build/rsu_top/6_repair.inputs: SETTINGS = $(OPENROAD_VERSION)
 build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl flow/extract.tcl flow/pnr.mk $(call stage_scripts,rsu_top)
 build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_ss_100C_1v60.spef
@@ -106,8 +107,11 @@ build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_
 	  STAGE_OUTPUT=6_repair_slew2)
 	$(call run_stage,rsu_top,extract,6_repair_slew2_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
 	  ODB=build/rsu_top/6_repair_slew2.odb SPEF=build/rsu_top/6_repair_slew2_ss_100C_1v60.spef)
-	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=slow REPAIR_STEPS=fix STAGE_INPUT=6_repair_slew2 \
-	  STAGE_OUTPUT=6_repair)
+	$(call run_stage,rsu_top,repair,6_repair_fix,STAGE_ROLES=slow REPAIR_STEPS=fix STAGE_INPUT=6_repair_slew2 \
+	  STAGE_OUTPUT=6_repair_fix)
+	$(call run_stage,rsu_top,extract,6_repair_fix_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
+	  ODB=build/rsu_top/6_repair_fix.odb SPEF=build/rsu_top/6_repair_fix_ff_n40C_1v95.spef)
+	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=6_repair_fix STAGE_OUTPUT=6_repair)
 
 # Timing of a routed top in every mode and corner, one session each, as
 # sign-off times it (make timing-6_repair, timing-final)

@@ -216,7 +216,9 @@ proc free_point_near {bins x y rings} {
 }
 
 # Split the slow nets. With rings above 0, a split point may also lie up to
-# that many 10 um bins off the line from driver to loads.
+# that many 10 um bins off the line from driver to loads, and nets into
+# macro pins are split too: r35b kept three SRAM data pins up to 6 ps over
+# the limit at ss, which repair_design did not mend.
 proc split_slow_nets {{rings 0}} {
   global split_buffer split_min_distance split_free_area dbu
   sta::redirect_string_begin
@@ -232,7 +234,7 @@ proc split_slow_nets {{rings 0}} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[[[$iterm getInst] getMaster] isBlock] && $rings == 0} {
       continue
     }
     set net [$iterm getNet]
@@ -268,8 +270,10 @@ proc split_slow_nets {{rings 0}} {
 
     # Leave a net whose failing loads sit near its driver: its wire is not
     # the cause, and in r31 a buffer on such a net in the register block
-    # held the detailed router at 66 violations among its antenna diodes
-    if {abs($x - $driver_x) + abs($y - $driver_y) < $split_min_distance * $dbu} {
+    # held the detailed router at 66 violations among its antenna diodes.
+    # The fix session splits them too: r35b kept three SRAM data pins over
+    # the limit, each driven by a hold delay cell near it.
+    if {$rings == 0 && abs($x - $driver_x) + abs($y - $driver_y) < $split_min_distance * $dbu} {
       continue
     }
     # Put the buffer halfway, or, where too little room is free there, at
@@ -404,10 +408,32 @@ proc move_off_tapless_rows {} {
 # its clock buffer. Sign-off holds the registers on ports within 0.5 ns of
 # their clock's mean arrival, and on r17 one of them sat behind a cluster
 # buffer on a loaded branch, 0.567 ns late. A port register here is one
-# that reaches a port through buffers alone.
-proc port_registers {} {
+# that reaches a port through buffers alone, or, with through_logic set,
+# any register that starts a timed path to an output or ends one from an
+# input, as sign-off counts them: sign-off counted 81 port registers of clk
+# on r35 where buffers alone give 41, and one of the 40 others clocked
+# 0.50 ns after sign-off's mean.
+proc port_registers {{through_logic 0}} {
   global block
   set registers {}
+  if {$through_logic} {
+    # Each search frees the paths of the one before, so read them first
+    foreach {end search} [list endpoint [list -from [all_inputs -no_clocks] -endpoint_path_count 1] \
+                            startpoint [list -to [all_outputs] -endpoint_path_count 200]] {
+      foreach path [find_timing_paths {*}$search -path_delay max -group_path_count 100000] {
+        set pin [get_property $path $end]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [string match *df* [[$inst getMaster] getName]]} {
+          dict set registers [$inst getName] $clock_pin
+        }
+      }
+    }
+    return [dict values $registers]
+  }
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -444,13 +470,13 @@ proc port_registers {} {
 # Clock arrival at ss of each port register's clock pin, grouped by clock:
 # a dict of clock names, each a dict of clock pins (database terms) and
 # their arrivals in ns
-proc port_register_arrivals {} {
+proc port_register_arrivals {{through_logic 0}} {
   set clock_pins {}
   foreach pin [get_pins -hierarchical */CLK] {
     dict set clock_pins [sta::sta_to_db_pin $pin] $pin
   }
   set groups {}
-  foreach iterm [port_registers] {
+  foreach iterm [port_registers $through_logic] {
     if {![dict exists $clock_pins $iterm]} {
       continue
     }
@@ -465,8 +491,8 @@ proc port_register_arrivals {} {
   return $groups
 }
 
-proc pull_in_late_port_registers {limit} {
-  set groups [port_register_arrivals]
+proc pull_in_late_port_registers {limit {through_logic 0}} {
+  set groups [port_register_arrivals $through_logic]
   set pulled 0
   dict for {clock arrivals} $groups {
     set values [dict values $arrivals]
@@ -507,14 +533,14 @@ set clock_delay_cells {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 }
-proc delay_early_port_registers {limit} {
+proc delay_early_port_registers {limit {through_logic 0}} {
   global block clock_delay_cells
   set clock_pins {}
   foreach pin [get_pins -hierarchical */CLK] {
     dict set clock_pins [sta::sta_to_db_pin $pin] $pin
   }
   set delayed 0
-  dict for {clock arrivals} [port_register_arrivals] {
+  dict for {clock arrivals} [port_register_arrivals $through_logic] {
     set values [dict values $arrivals]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     dict for {iterm arrival} $arrivals {
@@ -600,12 +626,19 @@ if {$repair_steps eq "slew"} {
   puts "repair: [split_slow_nets] nets split for slew"
 } elseif {$repair_steps eq "fix"} {
 
-  # The last violations on the routed top: port registers clocked early,
-  # and slow nets that the slew sessions left for want of room on the line
-  # from driver to loads. r35 left two such nets in the register block, 20
-  # pins over the slew limit at ss with their diodes, and three checker
-  # registers 0.72 ns before the mean of the clk port registers.
-  puts "repair: [delay_early_port_registers 0.35] port registers given a clock delay"
+  # The last violations on the routed top: port registers clocked early
+  # or late, and slow nets that the slew sessions left for want of room on
+  # the line from driver to loads. r35 left two such nets in the register
+  # block, 20 pins over the slew limit at ss with their diodes, two checker
+  # registers 0.72 ns before the mean of the clk port registers and one
+  # packet-buffer register 0.50 ns after it. This flow's mean of the clk
+  # port registers, through buffers alone, lay 0.12 ns after sign-off's,
+  # which counts those behind logic too (5.894 against 5.773 ns on r35),
+  # so this session counts them as sign-off does. A fast session follows,
+  # for the hold that the delays cost: r35b missed hold at ff by 0.021 ns
+  # into a delayed register's scan input.
+  puts "repair: [pull_in_late_port_registers 0.35 1] port registers pulled in"
+  puts "repair: [delay_early_port_registers 0.35 1] port registers given a clock delay"
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
   puts "repair: [split_slow_nets 5] nets split for slew"
 } elseif {$stage_roles eq "slow"} {
