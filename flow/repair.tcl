@@ -229,7 +229,14 @@ proc split_slow_nets {{rings 0}} {
     if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # Escape the brackets of the instance's name but not of the pin's: a
+    # macro's bus pin (an SRAM's din0[1]) is found by its index alone, and
+    # r35e kept three such pins over the limit, found by no lookup
+    set slash [string last / $name]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string range $name 0 $slash]][string range $name $slash+1 end]]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
     if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
       continue
     }
@@ -508,7 +515,10 @@ proc pull_in_late_port_registers {limit {through_logic 0}} {
           set upper [[$driver findITerm A] getNet]
         }
       }
-      if {$upper eq "" || $upper eq "NULL"} {
+      # Leave a register whose leaf buffer hangs on a clock repeater's net:
+      # that net is a trunk wire, and r35e's two registers moved onto one
+      # read 173 ps of clock slew at tt (limit 150 ps)
+      if {$upper eq "" || $upper eq "NULL" || [string match clock_repeat* [$upper getName]]} {
         continue
       }
       set name [[$iterm getInst] getName]
