@@ -538,9 +538,8 @@ beside this file give the cause and the fix.
    * - route-top-23
      - top
      - r35, e1 routed in detail: 0 router violations after 58 minutes,
-       three antenna rounds; route stage done, extracted setup at ss
-       -0.750 ns before the repair stage, which was running when this row
-       was written
+       three antenna rounds; extracted setup at ss -0.750 ns before the
+       repair stage
      - +0.438 (last global route)
      - 0
      - \-
@@ -548,3 +547,49 @@ beside this file give the cause and the fix.
      - \-
      - \-
      - r34_top_rebuild
+   * - signoff-top-r35a
+     - top
+     - r35's repair stage by make, final, GDS; SIGNOFF FAIL: every path
+       met, 20 slew pins at ss on two unsplit nets, port skew 0.719 ns
+     - +0.076
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 174,630
+     - r35_top_signoff
+   * - signoff-top-r35b
+     - top
+     - fix session (early port registers, splits off the line) on r35's
+       last slew session; hold at ff -0.021 ns into a delayed register,
+       port skew 0.505 ns, 3 SRAM data pins over the slew limit
+     - +0.092
+     - 0
+     - -0.021
+     - 0
+     - 0
+     - 174,688
+     - r35_top_signoff
+   * - signoff-top-r35e
+     - top
+     - port registers counted as sign-off does, late ones pulled in, a
+       fast session after; 173 ps clock slew at tt on two registers
+       pulled onto a repeater's net, the same 3 SRAM pins
+     - +0.094
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 174,708
+     - r35_top_signoff
+   * - signoff-top-r35f
+     - top
+     - no register onto a repeater's net, SRAM bus pins found and split;
+       SIGNOFF PASS with the pending rows removed (run with --record)
+     - +0.082
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 174,753
+     - r35_top_signoff
