@@ -13,9 +13,12 @@ ports in *Ports and Registers*.
 The figures below come from run r11, the last ``make signoff`` from a clean
 checkout, or from the hand-off views built from r11's databases, unless a
 later run is named. The tile passed sign-off again in r16a with the same
-layout. The top was last routed and signed off in r21 (SIGNOFF OPEN, not
-signed off), and its open misses are listed at the end. Every figure that involves an SRAM rests
-on the SRAM's typical-only model and is an estimate (see `SRAM model`_).
+layout. The top is signed off in r35f (SIGNOFF PASS at commit e3ea773,
+record in ``runs/r35_top_signoff.rst``); its layout is what the flow of
+that commit builds, with some stages run by hand with their recipes'
+commands, and a clean ``make signoff`` has not been run on it. What stays
+open is listed at the end. Every figure that involves an SRAM rests on the
+SRAM's typical-only model and is an estimate (see `SRAM model`_).
 
 Outline and abutment
 ====================
@@ -395,10 +398,11 @@ with one thread each, so run ``make -j4 handoff`` to build four at a time.
 If ``build/`` holds databases copied from another run, ``make
 handoff-as-built`` takes the layout files and the tile's flow views as they
 stand and runs no layout stage. The hand-off views of r11's tile and frozen
-top took 24 s and 53 s with ``-j4``. The latest views are those of the
-tile and of r24's top, built with ``make -j3 handoff-as-built`` at commit
-a625214 in about four minutes. They carry r24's misses (see `Open
-misses`_), and the tile budgets above are still r11's.
+top took 24 s and 53 s with ``-j4``; those of the tile and of r24's top
+took about four minutes with ``-j3`` at commit a625214. The latest views
+are those of the tile and of r35f's top, built with ``make -j3 handoff-as-built HANDOFF_VIEWS="rsu_tile
+rsu_top"`` at commit 518196b (the flat netlist links the top with four
+tiles and 324,707 leaf instances); the tile budgets above are still r11's.
 
 .. list-table::
    :header-rows: 1
@@ -523,34 +527,31 @@ Open misses
 
 .. note::
 
-   This list is that of r21, with the tops that the flow now builds (r24,
-   r27, r32 and r33) beside it. The unit is not signed off while it has an
-   entry.
+   The top passes sign-off in r35f; the entries below are what stays open
+   for the unit as a whole.
 
-* Setup at ss_100C_1v60: -0.181 ns on one output, from
-  ``u_pkt_buffer2/data_valid_q`` to ``scan_out[19]`` (r21). In the shift
-  mode the same path has 18.57 ns to spare. The flow now ends each of the
-  top's chains beside its output pin, and on r24, r27 and r32 every
-  output passes. A register path from ``core_reset_n_q`` through the
-  elastic buffer to the merge misses by 0.327 ns on r27 and by 0.228 ns
-  on r32.
-* Slew: 40 pins over 0.75 ns at ss_100C_1v60 and 6 at tt_025C_1v80, worst
-  1.313 ns (r21); 142, 37 and 8 pins at ss, tt and ff, worst 2.967 ns, and
-  one capacitance pin on r27; 94, 7 and 2 pins, worst 3.001 ns, and one
-  capacitance pin on r32. 45 of the pins of r27 and r32 lie on three long
-  clock nets of the tree. r33, built with clock repeaters in the tree
-  stage, has 44, 26 and 25 pins, meets setup on every register path and
-  misses by 0.383 ns on ``scan_out[12]``, and one of its port registers
-  (``u_pkt_buffer2/data_valid_q``) clocks 0.946 ns after the mean at ss.
-* r21's SRAM clock feed was corrected by an edit run by hand on r19's
-  routed top. The flow now makes the same correction in its tree stage,
-  and every make-built top since r24 has it.
-* The late change is built as an ECO script (``make eco``), but its
-  detailed routing does not converge (run records r20, r25 and r27), so
-  it has no hand-off view and no sign-off.
+* The late change is built as an ECO script (``make eco``), but its first
+  session's detailed routing does not converge: 22,476 violations after
+  the first pass and 13,352 after the fourth on r35b's top, at about 15
+  minutes a pass, against 16,473 and 13,601 after two passes on r25's top
+  (run records r20, r25, r27 and r35). It has no final database, hand-off
+  view or sign-off.
+* ``make signoff`` from a clean checkout has not been run since r11. r35f
+  reused r35's route stage, whose detailed part was run by hand with the
+  recipe's command, and its last three repair sessions were run by hand
+  with the recipe's environment.
+* Margins on r35f: the static drop at the top is 1.997% against 2% (2.005%
+  with the tile's, against 3%), the clk port registers sit within 0.434 ns
+  of their mean at ss against 0.5 ns, and hold is +0.031 ns at ff on the
+  top and +0.025 ns into the tiles in flat timing.
+* Two checker rail registers (``u_checker/rail_q[0]`` and ``[1]``) are
+  clocked through a clock delay cell each, and three packet-buffer and
+  merge registers were moved one level up the tree, to keep port
+  registers near the mean (``runs/r35_top_signoff.rst``).
 
-Hold at every corner, equivalence, gate-level simulation, the static drop
-(1.996% VDD, 1.976% VSS at the top), flat timing across both levels, the
-tiles' port registers against the top's mean arrival, the clock-pin slew
-and the port skew pass on r21. The hand-off views in ``build/handoff/``
-were built from r24's databases (see `Hand-off views`_).
+Setup and hold at every corner, electrical limits, equivalence, gate-level
+simulation, the static drop (1.997% VDD, 1.976% VSS at the top), flat
+timing across both levels, the tiles' port registers against the top's
+mean arrival, the clock-pin slew (99 ps at tt) and the port skew pass on
+r35f. The hand-off views in ``build/handoff/`` were built from r35f's
+databases (see `Hand-off views`_).

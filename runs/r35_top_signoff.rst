@@ -129,6 +129,13 @@ run with ``--record`` that renewed ``runs/signoff.csv``: 30 checks passed,
 with ``frozen``, ``rebuilt``, ``faults`` and ``record`` not applicable. An
 earlier run of the same database, with the two pending rows still in,
 failed only on those rows, which matched nothing, and on ``record``.
+``signoff run --release`` on the same database at commit 518196b gave
+SIGNOFF PASS with 31 checks passed, ``record`` among them, and ``make -k
+checks`` passed: every scan chain of both levels shifts in order, flat
+timing passes in both modes at every corner (setup +0.082 ns at ss, hold
++0.025 ns at ff into the tiles), the tiles' column registers sit -0.109 to
++0.260 ns from the top's mean at ss, and the summed drop is 2.005% VDD
+and 1.984% VSS against 3%.
 
 .. list-table::
    :header-rows: 1

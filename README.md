@@ -22,93 +22,62 @@ packet and elastic buffers, ring merge, checker, AXI4-Lite register block).
 The tile's figures come from run r16a, which built it from scratch at
 commit c4caeeb on a new build machine and signed it off again with the
 figures of its first sign-off (r06); `signoff run --release` passed on it
-at commit 6ca2d25. The top's figures come from run r21, the best routed
-top so far: the top's placement, clock tree and route of r17 (commit
-d05c8cb), the repair and finish stages of commit 03cb334 (r19), then
-packet buffer 1's SRAM read clock fed again by `flow/sram_clock_refeed.tcl`
-through the repair stage's edit hook, with one slow and one fast repair
-session and the finish stage run by hand at commit de95738, signed off
-with `signoff run` and checked with `make -k checks` there. r21 is not
-what the flow builds today.
-
-The top built by `make finish` at commit a625214 is r24, whose stages ran
-on a copy of r21's build folder, the tile and synthesis kept by their
-content stamps, the top from its floorplan. Its own sign-off is SIGNOFF
-FAIL (setup -0.659 ns at ss on 7 merge endpoints, 167 slew pins at ss,
-one capacitance pin, and the `record` check on setup). r27 runs the
-repair stage of commit c0011ed again on r24's route and reaches GDS: its
-sign-off is SIGNOFF FAIL on `record` alone (its wire length against
-r21's), with `slack` (-0.327 ns at ss on one endpoint) and `electrical`
-(142 slew pins at ss, one capacitance pin) open on their pending rows.
-r32 runs a last repair session of commit 6d18199, which splits slow data
-nets halfway to their loads, on r27's databases: SIGNOFF FAIL on `record`
-alone, with `slack` (-0.228 ns at ss on the same path) and `electrical`
-(94 slew pins at ss, one capacitance pin) open. r33 rebuilds the top
-from its tree stage at commit 305606b's flow, with clock repeaters and two
-slew sessions: every register path meets setup and the slew pins at ss
-fall to 44, but the `clocks` check fails on one port register 0.946 ns
-after the mean (limit 0.5 ns) and one output misses setup by 0.383 ns
-(`runs/r33_clock_repeaters.rst`). r34 rebuilt the top from its
-placement (commit d941990) with clock repeaters from 450 um, slew splits
-placed where filler room is free, and the late change's room grown to
-100 x 100 um and centred on the token state: its last full global route
-overflowed in the merge column and its detailed routing was stopped.
-Judged at global route, the room 100 um higher (experiment e1, commit
-dce795e) leaves no overflow and setup at +0.501 ns; r35 routes e1 in
-detail (`runs/r34_top_rebuild.rst`); its route stage ended with no
-router or antenna violation, and its repair stage had begun (setup
--0.750 ns at ss on the extracted route, +0.035 ns after the first
-session's repair, before its routing) when these documents were
-written, so no sign-off figure of r35 is given here. r32, the make-built top with the
-fewest failed checks, is given beside r21 below. The runs r22 to r26 are in
-`runs/r22_top_rebuild.rst`, r27 to r32 in `runs/r27_top_repair.rst`. The
-tile's route stage kept its database across these runs because the scan
-stage's new order applies to the top alone; its content stamp was
-refreshed by hand, and the tile's GDS is the one signed off in r16a,
-because KLayout stamps each stream with its time. SRAM timing and power
-rest on the kit's typical-only view, so every figure that involves an
-SRAM is an estimate.
+at commit 6ca2d25. The top's figures come from run r35f, signed off with
+SIGNOFF PASS at commit e3ea773 (the run with `--record` that renewed
+`runs/signoff.csv`, then `--release`, see Release 1.0), with `make -k
+checks` passing on it: r35's placement, clock tree and global route by
+make at commit dce795e, the route stage's detailed part by hand with the
+recipe's command, the repair stage by make, and the repair stage's fix
+and last fast sessions (commit e3ea773) by hand with the recipe's
+environment on r35's last slew session, then the finish stage by make
+(`runs/r35_top_signoff.rst`, `runs/r34_top_rebuild.rst`). The flow of
+commit e3ea773 builds the same stages in the same order; a clean `make
+signoff` has not been run on it. SRAM timing and power rest on the kit's
+typical-only view, so every figure that involves an SRAM is an estimate.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top -0.181 ns on one endpoint (`scan_out[19]`), all other endpoints met; r32 -0.228 ns on one merge endpoint, every output met | r16a, r21, r32 |
-| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.325 ns at ss, +0.095 ns at tt, +0.029 ns at ff; r32 +0.163, +0.077 and +0.027 ns | r16a, r21, r32 |
-| Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner: setup +0.043 ns at ss, hold +0.042 ns at ff; into the tiles +1.467 ns setup at ss and +0.046 ns hold at ff | r21 |
-| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.294 ns at ss; r32 0.436 ns | r16a, r21, r32 |
-| Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers +0.10 to +0.48 ns after the top's mean at ss, +0.12 to +0.33 ns at tt, +0.08 to +0.21 ns at ff | r21 |
-| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 126 ps; r32 126 ps | r16a, r21, r32 |
-| Slew at ss and tt, capacitance | at most 0.75 ns | tile passes; top 40 pins over at ss (worst 1.313 ns) and 6 at tt, capacitance passes; r32 94 pins at ss (worst 3.001 ns), 7 at tt, 2 at ff, one capacitance pin | r21, r32 |
-| Scan shift | 50 ns; every chain in order | top +18.57 ns setup in shift at ss; chains of both levels (4 of 948 in the tile, 20 of up to 531 at the top) shift in order on the final netlists | r21 |
-| Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille); the gate-level runs of both final netlists pass | bench workload, r21 |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top +0.082 ns | r16a, r35f |
+| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.215 ns at ss, +0.085 ns at tt, +0.031 ns at ff | r16a, r35f |
+| Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner: setup +0.082 ns at ss, hold +0.025 ns at ff (shift); into the tiles +1.060 ns setup at ss and +0.025 ns hold at ff | r35f |
+| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.434 ns at ss, 0.223 ns at tt, 0.147 ns at ff | r16a, r35f |
+| Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers -0.109 to +0.260 ns from the top's mean at ss, -0.008 to +0.185 ns at tt | r35f |
+| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 99 ps | r16a, r35f |
+| Slew at ss and tt, capacitance | at most 0.75 ns | both levels pass; top worst 0.680 ns at ss (an SRAM address pin) | r16a, r35f |
+| Scan shift | 50 ns; every chain in order | top +20.36 ns setup in shift at ss; chains of both levels shift in order on the final netlists: 4 of up to 948 registers in the tile, the top's own 4 of up to 531 (its 20 scan ports include the tiles' 16) | r35f |
+| Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille); the gate-level runs of both final netlists pass | bench workload, r35f |
 | Hits lost | 0 | 0 | bench workload |
 | West-to-east pass-through without contention | at most 3 cycles | 3 edges for 2- and 16-word packets | bench link |
-| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.996% VDD, 1.976% VSS; sum 2.004% VDD, 1.984% VSS (own check); r32 1.994% | r16a, r21, r32 |
-| Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r21 |
-| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r16a, r21 |
-| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,812 placed (tile 15,245, top 16,832); 47,031 logic cells at both levels; r32 top 16,940 | r16a, r21, r32 |
+| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.997% VDD, 1.976% VSS; sum 2.005% VDD, 1.984% VSS (own check) | r16a, r35f |
+| Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r35f |
+| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r16a, r35f |
+| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,972 placed (tile 15,245, top 16,992); 47,031 logic cells at both levels | r16a, r35f |
 | Column FIFO depth | 1 to 3 | 2 | r01 |
-| Scan chains | at most about 1,000 registers | tile 948, top 531 | r16a, r21 |
-| DRC, LVS, antennas | clean | clean at both levels | r16a, r21 |
-| Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r16a, r21 |
-| Power (workload) | reported | tile 16.39 mW; top 131.3 mW with the four tiles; r32 131.1 mW | r16a, r21, r32 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, also with `--release`; top SIGNOFF OPEN (slack, electrical); r32 SIGNOFF FAIL (record; slack and electrical open) | r16a, r21, r32 |
+| Scan chains | at most about 1,000 registers | tile 948, top 531 | r16a, r35f |
+| DRC, LVS, antennas | clean | clean at both levels | r16a, r35f |
+| Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r16a, r35f |
+| Power (workload) | reported | tile 16.39 mW; top 131.74 mW with the four tiles | r16a, r35f |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | r16a, r35f |
 
 The size is above the estimates at both levels. The tile places 15,245
 cells against about 14,000, because scan, the clock tree and the
 resizer's buffers add some 4,700 cells to its 10,565 logic cells. The top
-places 16,832 cells against about 11,000, because its logic is spread
-along a 3.9 mm strip. Of r19's 16,726 cells (taps aside), 6,842 are logic,
+places 16,992 cells (r35f) against about 11,000, because its logic is
+spread along a 3.9 mm strip. Of r19's 16,726 cells (taps aside), 6,842 are logic,
 6,905 are data buffers on the wires between the SRAM row, the channel and
 the south strip, 1,239 are clock buffers and gates, and 1,701 are antenna
 diodes.
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS, r16a). The top is routed to GDS and
-has a whole sign-off report, SIGNOFF OPEN (r21), but is not signed off:
-its two misses stand in `signoff/pending` with their figures and causes.
-The latest make-built top, r32, reaches GDS with SIGNOFF FAIL.
-The RTL is frozen (specification, section RTL freeze).
+Both levels are signed off: the tile with SIGNOFF PASS in r16a (and
+`--release`), the top with SIGNOFF PASS in r35f at commit e3ea773, and the
+own checks pass on r35f (`make -k checks`: scan shift of every chain, flat
+timing in both modes at every corner, the tiles' port registers against
+the top's mean, the summed static drop). `signoff/pending` is empty. The
+RTL is frozen (specification, section RTL freeze). The figures of this
+README come from the runs named in its tables, recorded at commit 518196b
+and the commits after it, which change documents only.
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
@@ -119,113 +88,73 @@ Closed:
   (coverage runs in CI); the frozen design's upstream share in the
   workload is 236 permille
 - the tile routed to GDS and signed off: SIGNOFF PASS (r16a)
-- the top routed to GDS with no global-route overflow and no router
-  violation; at sign-off (r21) every hold, setup between registers,
-  equivalence, gate-level simulation, power (131.3 mW), static drop
-  (1.996% against 2%), DRC, LVS, antennas, routing layers, the power grid,
-  placement (taps included), crossings, structure, parasitics, constraints
-  and exceptions pass
-- the top's clock: clock-pin slew 126 ps at tt against 150 ps, registers on
-  ports within 0.294 ns of their mean at ss against 0.5 ns (r21)
-- own checks on the final netlists: flat timing passes in both modes at
-  every corner, the tiles' port registers sit within 0.5 ns of the top's
-  mean at every corner, and every scan chain of both levels shifts in
-  order (r21)
+- the top routed to GDS and signed off: SIGNOFF PASS (r35f), setup
+  +0.082 ns at ss, hold +0.031 ns at ff, no slew or capacitance pin over
+  the limits, clk port registers within 0.434 ns of their mean, static
+  drop 1.997%, power 131.74 mW (`runs/r35_top_signoff.rst`)
+- own checks on r35f's final netlists: flat timing passes in both modes at
+  every corner, the tiles' column registers sit within 0.5 ns of the top's
+  mean at every corner, every scan chain of both levels shifts in order,
+  the summed drop is 2.005% against 3%
 - the flow's timing of the routed top matches sign-off's (r12), and the
   routed repair (`make repair`) reroutes only the nets that it changes
-  (r19, r24)
+  (r19, r24, r35)
+- hand-off views of the tile and of r35f's top (`make -j3
+  handoff-as-built HANDOFF_VIEWS="rsu_tile rsu_top"`, commit 518196b):
+  GDS, LEF, Liberty at three corners each written in a session of its
+  own, netlists including the flat one (four tiles, 324,707 leaf
+  instances), SPEF per corner, SDC per mode and the tile's port budgets
 - the late change: its review rows, RTL, bench and model as a patch in
   `eco/`; on the patched RTL the bench passes with upstream at 500 and the
   smallest tile at 125 permille, mutants and coverage pass
 
-Open (in `signoff/pending`, with each attempt in the run records):
-- top setup: -0.181 ns at ss on one output in r21. r33 meets setup on
-  every register path (+0.081 ns) and misses by 0.383 ns on
-  `scan_out[12]`, 4.4 ns of buffered wire from tile 3. In the make-built tops
-  every output passes, because each scan chain now ends beside its pin;
-  r24 missed by -0.659 ns on 7 merge endpoints, r27 by -0.327 ns and r32
-  by -0.228 ns on one, a 3.7 mm path from the elastic buffer to the merge
-  (attempts r11, r17, r19, r21, r24, r27, r29, r32)
-- top slew: 40 pins over 0.75 ns at ss in r21, 167 in r24, 142 in r27,
-  94 in r32, 44 in r33 (attempts r11, r17, r19, r21, r24, r27, r29 to
-  r33). In r33, 11 pins remained on one register-tree net whose loads
-  lay inside the tree stage's 700 um repeater reach, and 33 on five data
-  nets that the slew sessions left because their midpoints lay beside an
-  SRAM. The reach is now 450 um (commit d941990), and the slew split now
-  moves along the line from driver to loads to the first point with free
-  room, and puts a buffer that lands in a fence into the fence's group
-  (commit da4e308): tried on r33's shift-repaired database, it split all
-  six nets and left 19 pins over at ss after routing, against 46, 11 of
-  them on that clock net. No top with both changes has been signed off
-  yet (r35)
-- top clock: in r33, `u_pkt_buffer2/data_valid_q` clocks 0.946 ns after
-  the mean of the clk port registers at ss (limit 0.5 ns); r32 passes at
-  0.436 ns. Its leaf buffer sat at the far end of
-  `clknet_3_7_1_clk_regs`, whose loads lay inside the repeaters' 700 um
-  reach, and took 1.452 ns; with a reach of 450 um that net's loads are
-  repeated (r34, r35), not yet signed off
-- the merge's detours: the merge column holds 57,300 um2 of cells in
-  116,500 um2, 46,500 um2 of them the five source FIFOs, and its lower
-  part, where the source buses arrive, is the densest routing of the top.
-  On r33's and r34's global routes some 80 nets ran more than 500 um
-  beyond twice their pins' span, up to 7 mm for a 250 um net. With the
-  room for the late change moved into the column's upper part (e1) there
-  are 25 such nets, the longest 2.9 mm. Routing blockages over the tile
-  gaps (r28) moved the overflow into the channel and the route failed;
-  a fence extended under packet buffer 3 (e5) failed legalization
-- `make signoff` from a clean checkout has not been run; r22 to r32 reused
-  the stages of earlier builds through their content stamps
-- the late change as an ECO (`make eco`): the edit is built and equivalent
-  to the patched netlist on the legalized database (r20), but its first
-  session's detailed routing does not converge: 4,811 violations after
-  eight passes on r27's top, nearly all shorts and spacing on met1 and
-  met2 round the token state's old cells, where the change's extra cells
-  land in the column's densest routing, and over packet buffer 3. Wider
-  spacing of the new cells (eco-5), the token state's logic moved up the
-  column (eco-6, 45,422 after two passes) and a full route of the edited
-  top (eco-7, 3,239 after nine passes, losing 10 to 15% a pass) did not
-  converge either. Those runs placed the change's logic among the old
-  cells, outside the 60 x 60 um room. The room is now 100 x 100 um in
-  the column's upper part (commit dce795e), and the ECO places the token
-  state's new logic inside it (commit 6cc2c85); the ECO has not yet run
-  on a top built with that room. The ECO has no final database, hand-off
-  view or sign-off
+Open:
+- the late change as an ECO (`make eco`): its first session's detailed
+  routing does not converge. On r35b's top, with the room of 100 x 100 um
+  kept in the merge column's upper part and the new token-state logic
+  placed in it, the router left 22,476, 17,234, 16,114 and 13,352
+  violations after its first four passes (about 15 minutes a pass) and
+  was stopped; earlier tops gave 16,473 and 13,601 after two passes
+  (`runs/r25_eco_route.rst`). The edit broke the database's list of free
+  cell slots by setting fillers it had destroyed back to PLACED, so that a
+  later cell overwrote another; that is fixed (commit ab46dbf), and the
+  router's pace did not change with it. The ECO has no final database,
+  hand-off view or sign-off
+- `make signoff` from a clean checkout has not been run since r11. r35f
+  reused stage databases through their content stamps, its route stage's
+  detailed part was run by hand with the recipe's command, and its last
+  three repair sessions by hand with the recipe's environment
 - release 1.0 has not been made (see below)
+- small margins on r35f: static drop 1.997% against 2% at the top, clk
+  port registers 0.434 ns from their mean against 0.5 ns, hold +0.031 ns
+  at ff (+0.025 ns into the tiles in flat timing)
+- the repair stage's fix session keeps port registers near the mean with a
+  clock delay cell on two checker rail registers and by moving three
+  registers one level up the tree (`runs/r35_top_signoff.rst`); before
+  it, r35's repair stage left them up to 0.72 ns from the mean (r35a)
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
 verdict SIGNOFF PASS counts as signed off.
 
-The hand-off views of the tile and of the frozen top (`make -j3
-handoff-as-built HANDOFF_VIEWS="rsu_tile rsu_top"`) were built from r24's
-databases at commit a625214: GDS, LEF, Liberty at three corners each
-written in a session of its own, netlists including the flat one (linked
-with four tiles and 324,923 leaf instances), SPEF per corner, SDC per mode
-and the tile's port budgets. They carry r24's misses. The ECO's view waits
-for the ECO's final database.
-
 ## Release 1.0
 
-Release 1.0 has not been made, because the top and the ECO are not signed
-off. `signoff run --release` was run on the tile at commit 6ca2d25 and
-gave SIGNOFF PASS, and on r24's top at commit a625214, where it gave
-SIGNOFF FAIL on `slack`, `electrical` and `record`. The ECO has no final
-database, so its configuration was not run. `make signoff` from a clean
-checkout was not run, and neither was `--release` on r27, r32 or r33. What stays open
-is listed under Status: the top's setup on one long path and its slew on
-long clock and data nets, and the ECO's detailed routing round the token
-state's old cells in the merge column. The table gives r32 (commit
-6d18199) as the latest top built by make, beside r21.
+Release 1.0 has not been made, because the late change's ECO has no final
+database and `make signoff` from a clean checkout has not been run. `signoff
+run --release` was run on the tile at commit 6ca2d25 and gave SIGNOFF
+PASS, and on r35f's top at commit 518196b, where it gave SIGNOFF PASS (31 checks passed, `record` among them). The
+ECO's configuration was not run. The table gives the frozen top beside
+the ECO.
 
-| Target | Frozen top (r32, make-built) | Frozen top (r21, best) | ECO |
-|---|---|---|---|
-| Setup at ss | -0.228 ns, 1 endpoint | -0.181 ns, 1 endpoint | not built |
-| Hold, worst | +0.027 ns | +0.029 ns | not built |
-| Slew over 0.75 ns at ss | 94 pins | 40 pins | not built |
-| Power | 131.1 mW | 131.3 mW | not built |
-| Static drop | 1.994% | 1.996% | not built |
-| Bench upstream share | 236 permille | 236 permille | 500 permille (patched RTL) |
-| Bench smallest tile share | not measured | not measured | 125 permille (patched RTL) |
-| Sign-off | SIGNOFF FAIL | SIGNOFF OPEN | not run |
+| Target | Frozen top (r35f) | ECO |
+|---|---|---|
+| Setup at ss | +0.082 ns | not built |
+| Hold, worst | +0.031 ns | not built |
+| Slew over 0.75 ns at ss | 0 pins | not built |
+| Power | 131.74 mW | not built |
+| Static drop | 1.997% | not built |
+| Bench upstream share | 236 permille | 500 permille (patched RTL) |
+| Bench smallest tile share | not measured | 125 permille (patched RTL) |
+| Sign-off | SIGNOFF PASS | not run |
 
 ## Building and testing
 
@@ -239,7 +168,7 @@ simulation, and ends with a line `N passed, N failed`.
 |---|---|
 | `make synth` | synthesis of both levels (`build/<level>/synth.v`) |
 | `make place`, `make cts`, `make route`, `make finish` | layout stages, each from the previous stage's database |
-| `make repair` | incremental repair of the routed top on its extracted parasitics: slew, setup and hold at ss twice, hold at ff in the func and the shift mode, then slew alone at ss, rerouting only the changed nets |
+| `make repair` | incremental repair of the routed top on its extracted parasitics: slew, setup and hold at ss twice, hold at ff in the func and the shift mode, slew alone at ss twice, then a fix session for port registers far from their mean and slow nets left unsplit, and hold at ff again, rerouting only the changed nets |
 | `make timing-STAGE` | the routed top's timing (for example `timing-final`) in every mode and corner, one session each, as sign-off times it |
 | `make views` | the tile's LEF and Liberty for the top |
 | `make handoff` | hand-off views of the tile, the top and the ECO top in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC, tile port budgets) |
