@@ -145,8 +145,9 @@ its figure, and a case that no test covers yet says so in its row.
      - Each unit has its own supply entries along the south edge, and the
        analysis feeds it there. The joins carry no current by symmetry.
      - sign-off drop analysis at the top with south-edge sources (r11:
-       1.99% on VDD, 1.97% on VSS), ``scripts/ir_sum`` for both levels
-       together (r11: 2.00%)
+       1.99% on VDD, 1.97% on VSS; r35f: 1.997% and 1.976%),
+       ``scripts/ir_sum`` for both levels together (r11: 2.00%; r35f:
+       2.005%)
    * - S3
      - The late change said only that the token passes after a tile inserts
        16 words. Passed on in ring order with every tile saturated, upstream
@@ -159,7 +160,7 @@ its figure, and a case that no test covers yet says so in its row.
      - ``+test=saturation`` of the patched design (upstream share at least
        500 permille). The ECO's sign-off configuration is
        ``signoff/rsu_top_eco.toml``; its layout does not route yet (*Runs*,
-       run record r20), so it has not been signed off.
+       run records r20, r25 and r35), so it has not been signed off.
    * - S4
      - An AXI access was taken, and a core reset alone then reset the register
        block. The access was dropped, and the master waits for ever for a

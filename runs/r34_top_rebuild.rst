@@ -248,5 +248,5 @@ r33. The repair stage's first session read r35's route with its
 extraction at ss: setup -0.750 ns, hold at ss -0.922 ns, 105 slew pins
 (r33: -1.215 ns, -0.842 ns, 75), and +0.035 ns, +0.031 ns and 64 pins
 after its repair, before its routing. At the time of this record that
-session was routing; r35's later sessions, finish and sign-off are not in
-it.
+session was routing; r35's later sessions, finish and sign-off are in
+``runs/r35_top_signoff.rst``.
