@@ -215,6 +215,24 @@ The room did not change the router's pace against the ECO runs of
 The trial of the same session on r35's unrepaired route, with the fault
 above fixed, read 25,689, 17,601, 16,345 and 13,139.
 
+A diagnostic run of the same session on r35f's final database, stopped
+after the router's second pass (``-droute_end_iter 1``, 23,890 and 17,368
+violations), wrote the violations' report, 13,254 markers: 10,000 shorts
+and 3,174 spacing, on met1 (4,803), met2 (3,240), met3 (2,487), met5
+(1,570) and met4 (1,075). 4,633 lie inside the room (x 3,755 to 3,855 um,
+y 400 to 498 um) and 7,119 within 100 um of it; the token state's nets
+take part in 8,535, packet buffer 3's SRAM in 3,460 (met3 1,774, met2
+865, met4 807) and the supply nets in 1,977. The room is not crowded with
+pins: its 476 new cells fill 37% of it with 18.9 signal pins per 100 um2,
+against 15.1 and 11.5 in the placed areas below and west of it. The
+incremental global route ended with congestion (GRT-0115) before the
+detailed router began. So the new logic's nets, and the 726 kept nets
+whose wires crossed the new cells and were removed, find too few free
+tracks round the room, and some are guided over the SRAM beside it. Not
+run yet: a routing blockage on the lower layers over the room in the
+frozen top's route, so that the through nets keep out of it, and a
+congestion map of the incremental global route.
+
 Note on the build folder
 ------------------------
 

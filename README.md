@@ -118,8 +118,12 @@ Open:
   (`runs/r25_eco_route.rst`). The edit broke the database's list of free
   cell slots by setting fillers it had destroyed back to PLACED, so that a
   later cell overwrote another; that is fixed (commit ab46dbf), and the
-  router's pace did not change with it. The ECO has no final database,
-  hand-off view or sign-off
+  router's pace did not change with it. On r35f, after two passes, half
+  of the violations lay in or within 100 um of the room and a quarter
+  against packet buffer 3's SRAM, while the room holds only 18.9 signal
+  pins per 100 um2: its nets and the rerouted through nets find too few
+  free tracks round it. The ECO has no final database, hand-off view or
+  sign-off
 - `make signoff` from a clean checkout has not been run since r11. r35f
   reused stage databases through their content stamps, its route stage's
   detailed part was run by hand with the recipe's command, and its last
