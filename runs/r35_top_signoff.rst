@@ -221,7 +221,7 @@ violations), wrote the violations' report, 13,254 markers: 10,000 shorts
 and 3,174 spacing, on met1 (4,803), met2 (3,240), met3 (2,487), met5
 (1,570) and met4 (1,075). 4,633 lie inside the room (x 3,755 to 3,855 um,
 y 400 to 498 um) and 7,119 within 100 um of it; the token state's nets
-take part in 8,535, packet buffer 3's SRAM in 3,460 (met3 1,774, met2
+appear 8,535 times among the markers' sources, packet buffer 3's SRAM in 3,460 markers (met3 1,774, met2
 865, met4 807) and the supply nets in 1,977. The room is not crowded with
 pins: its 476 new cells fill 37% of it with 18.9 signal pins per 100 um2,
 against 15.1 and 11.5 in the placed areas below and west of it. The
