@@ -77,7 +77,7 @@ timing in both modes at every corner, the tiles' port registers against
 the top's mean, the summed static drop). `signoff/pending` is empty. The
 RTL is frozen (specification, section RTL freeze). The figures of this
 README come from the runs named in its tables, recorded at commit 518196b
-and the commits after it, which change documents only.
+and the commits after it, which change only documents and the header of the worst-path report's generator.
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
