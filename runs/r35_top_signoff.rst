@@ -244,3 +244,15 @@ tile's routed database were byte for byte the earlier ones (the tile's
 equals run e5's), and r35's routed and repaired databases were not
 touched. The stamps of r35's fix sessions were then written by hand with
 the recipe's command.
+
+A clean build
+-------------
+
+``make signoff NUM_THREADS=6`` was started at 17:10 from a fresh clone of
+commit cde84f2 into an empty build folder. By 17:38 it had rebuilt the
+tile to its views and the top through its global route; each of these
+files equals r35's byte for byte (sha256): the tile's routed and final
+databases, netlist and ss Liberty view, the top's synthesized netlist, and
+its floorplan, power grid, placement, clock tree, global route and hold
+repair databases. Its detailed routing was running when this record was
+written; the rest of that run is not in it.
