@@ -124,10 +124,14 @@ Open:
   pins per 100 um2: its nets and the rerouted through nets find too few
   free tracks round it. The ECO has no final database, hand-off view or
   sign-off
-- `make signoff` from a clean checkout has not been run since r11. r35f
-  reused stage databases through their content stamps, its route stage's
-  detailed part was run by hand with the recipe's command, and its last
-  three repair sessions by hand with the recipe's environment
+- `make signoff` from a clean checkout has not been run to its end since
+  r11. r35f reused stage databases through their content stamps, its
+  route stage's detailed part was run by hand with the recipe's command,
+  and its last three repair sessions by hand with the recipe's
+  environment. A clean `make signoff` started at commit cde84f2 rebuilt
+  the tile and the top through its global route byte for byte equal to
+  r35's files; its detailed routing was running when this README was
+  written (`runs/r35_top_signoff.rst`)
 - release 1.0 has not been made (see below)
 - small margins on r35f: static drop 1.997% against 2% at the top, clk
   port registers 0.434 ns from their mean against 0.5 ns, hold +0.031 ns
