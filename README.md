@@ -32,7 +32,8 @@ and last fast sessions (commit e3ea773) by hand with the recipe's
 environment on r35's last slew session, then the finish stage by make
 (`runs/r35_top_signoff.rst`, `runs/r34_top_rebuild.rst`). The flow of
 commit e3ea773 builds the same stages in the same order; a clean `make
-signoff` has not been run on it. SRAM timing and power rest on the kit's
+signoff` of it has so far rebuilt the tile and the top through global
+route byte for byte equal to r35's files, and has not reached its end. SRAM timing and power rest on the kit's
 typical-only view, so every figure that involves an SRAM is an estimate.
 
 | Target (specification) | Required | Measured | Run |
