@@ -230,8 +230,24 @@ detailed router began. So the new logic's nets, and the 726 kept nets
 whose wires crossed the new cells and were removed, find too few free
 tracks round the room, and some are guided over the SRAM beside it. Not
 run yet: a routing blockage on the lower layers over the room in the
-frozen top's route, so that the through nets keep out of it, and a
-congestion map of the incremental global route.
+frozen top's route, so that the through nets keep out of it.
+
+Two more runs of the session's first part on r35f, after this record's
+first landing, looked at capacity. A fresh global route of the edited
+database (every wire kept, ``global_route -allow_congestion`` with the
+route stage's layer adjustments) routed the 1,600 unwired nets with 3,504
+gcells of overflow on all five layers (met2 1,346, met4 773, met1 756, met3
+507, met5 122); 1,462 of the 2,440 congested gcells have no free track
+left, and they spread over x 3,400 to 3,900 um and y 0 to 500 um, the
+merge column, the south strip beside it and packet buffer 3's SRAM. The
+same frozen database alone needs no new route and shows none. A trial
+that also removed the wires of every net crossing the merge column or the
+south strip beside it (4,372 nets, 5,231 to route) did not help: the
+incremental global route still ended congested, and the detailed router
+left 25,488 and 20,005 violations after its first two passes. The merge
+column's routing is full once the frozen top is routed, so the change's
+logic needs room where the routing has room too, or tracks kept free for
+it in the frozen top's route; either changes the frozen top.
 
 Note on the build folder
 ------------------------

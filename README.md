@@ -122,9 +122,14 @@ Open:
   router's pace did not change with it. On r35f, after two passes, half
   of the violations lay in or within 100 um of the room and a quarter
   against packet buffer 3's SRAM, while the room holds only 18.9 signal
-  pins per 100 um2: its nets and the rerouted through nets find too few
-  free tracks round it. The ECO has no final database, hand-off view or
-  sign-off
+  pins per 100 um2. A global route of the edited database with every
+  frozen wire kept overflows in 3,504 gcells over the merge column, the
+  south strip beside it and that SRAM, and removing the wires of every
+  net through the column as well did not help: the column's routing is
+  full once the frozen top is routed. The ECO's logic needs room where
+  the routing has room, or tracks kept free in the frozen top's route;
+  either changes the frozen top. The ECO has no final database, hand-off
+  view or sign-off
 - `make signoff` from a clean checkout has not been run to its end since
   r11. r35f reused stage databases through their content stamps, its
   route stage's detailed part was run by hand with the recipe's command,
