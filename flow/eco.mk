@@ -42,18 +42,13 @@ $(ECO)/frozen_cells.txt: build/rsu_top/synth.v flow/eco_netlist.tcl flow/rsu_top
 $(ECO)/patched_cells.txt: $(ECO)/synth.v flow/eco_netlist.tcl flow/rsu_top_eco.cfg.tcl $(TILE_VIEWS)
 	$(call eco_listing,$<)
 
-# Parasitics of an ECO database, one corner a session
-define eco_extract_corner
-$(ECO)/%_$(1).spef: $(ECO)/%.odb flow/extract.tcl flow/rsu_top_eco.cfg.tcl
-	$$(call run_stage,rsu_top_eco,extract,$$*_$(1)_extract,CORNER=$(1) ODB=$$< SPEF=$$@)
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_extract_corner,$(corner))))
-
-# The change on the frozen routed database. The first session swaps the
-# changed modules' cells and routes them, then setup and hold are repaired
-# on extracted parasitics as the frozen top's repair stage does, and the
-# frozen top's fix and last fast sessions follow: the change replaces the
-# checker's rail registers.
+# The change as an edit of the frozen routed database (make eco-edit). The
+# first session swaps the changed modules' cells and routes them, then
+# setup and hold are repaired on extracted parasitics as the frozen top's
+# repair stage does, and the frozen top's fix and last fast sessions
+# follow. Its detailed routing does not converge in the merge column (the
+# r25, r27, r35 and r36 records), so the late change's top is laid out
+# anew from the frozen floorplan instead (below).
 ECO_EDITS := STAGE_EDITS=flow/eco.tcl ECO_FROZEN=$(ECO)/frozen_cells.txt ECO_PATCHED=$(ECO)/patched_cells.txt \
   ECO_ROOM=$(dir $(ECO_INPUT))eco_room.txt
 $(ECO)/6_eco.inputs: SETTINGS = $(OPENROAD_VERSION) $(ECO_INPUT)
@@ -79,13 +74,9 @@ $(ECO)/6_eco.odb: $(ECO)/6_eco.inputs
 	  ODB=$(ECO)/6_eco_fix.odb SPEF=$(ECO)/6_eco_fix_ff_n40C_1v95.spef)
 	$(call run_stage,rsu_top_eco,repair,6_eco,STAGE_ROLES=fast STAGE_INPUT=6_eco_fix STAGE_OUTPUT=6_eco)
 
-# Final database, netlist, GDS and picture
-$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/6_eco.odb flow/finish.tcl
-	$(call run_stage,rsu_top_eco,finish,final,STAGE_INPUT=6_eco)
-
-$(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py build/rsu_tile/final.gds
-	$(call stream_gds,rsu_top_eco,$(KIT)/sky130_fd_sc_hd.tlef $(KIT)/sky130_fd_sc_hd_merged.lef \
-	  $(KIT)/$(SRAM).lef build/rsu_tile/rsu_tile.lef,$(CELL_GDS) $(SRAM_VIEWS)/gds/$(SRAM).gds build/rsu_tile/final.gds,rsu_top)
-
-.PHONY: eco
-eco: $(addprefix $(ECO)/,final.odb final.def final.v final.gds final.png)
+# The late change's top, laid out anew by the top's own stages
+# (flow/pnr.mk) from its patched netlist: the same floorplan scripts give
+# it the frozen top's outline, pins, macros and power grid
+.PHONY: eco eco-edit
+eco: $(addprefix $(ECO)/,final.odb final.def final.gds final.png)
+eco-edit: $(ECO)/6_eco.odb

@@ -4,6 +4,9 @@ OPENROAD := openroad -no_init -no_splash -exit
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 TILE_VIEW_SOURCE ?= final
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# The top and the late change's top share their stages: the late change
+# is laid out anew from the same floorplan scripts, with its own netlist
+TOP_LEVELS := rsu_top rsu_top_eco
 TILE_VIEWS := build/rsu_tile/rsu_tile.lef $(foreach corner,$(VIEW_CORNERS),build/rsu_tile/rsu_tile_$(corner).lib)
 
 # Run one stage script, keeping its log beside the checkpoint and showing
@@ -13,7 +16,7 @@ run_stage = LEVEL=$(1) $(4) $(OPENROAD) flow/$(2).tcl > build/$(1)/$(3).log 2>&1
   grep -E '^[a-z]+: ' build/$(1)/$(3).log || true
 
 # Stage inputs: the previous checkpoint, the scripts and the settings
-stage_scripts = flow/common.tcl flow/$(1).cfg.tcl constraints/$(1)_func.sdc
+stage_scripts = flow/common.tcl flow/$(1).cfg.tcl constraints/$(patsubst %_eco,%,$(1))_func.sdc
 define stage_inputs
 $(foreach stage,1_floorplan 2_pdn 3_place 4_cts 5_route final,build/$(1)/$(stage).inputs): SETTINGS = $(OPENROAD_VERSION)
 build/$(1)/1_floorplan.inputs: build/$(1)/synth.v flow/floorplan.tcl $(call stage_scripts,$(1)) $(KIT_FILES)
@@ -23,13 +26,8 @@ build/$(1)/4_cts.inputs: build/$(1)/3_place.odb flow/cts.tcl flow/clock_gates.tc
 build/$(1)/5_route.inputs: build/$(1)/4_cts.odb flow/route.tcl $(call stage_scripts,$(1))
 build/$(1)/final.inputs: build/$(1)/5_route.odb flow/finish.tcl $(call stage_scripts,$(1))
 endef
-$(foreach level,rsu_tile rsu_top,$(eval $(call stage_inputs,$(level))))
-build/rsu_top/1_floorplan.inputs: $(TILE_VIEWS)
+$(foreach level,rsu_tile $(TOP_LEVELS),$(eval $(call stage_inputs,$(level))))
 build/rsu_tile/1_floorplan.inputs: flow/floorplan_tile.tcl
-build/rsu_top/1_floorplan.inputs: flow/floorplan_top.tcl
-build/rsu_top/3_place.inputs: flow/place_top.tcl
-build/rsu_top/4_cts.inputs: flow/cts_top.tcl flow/hold.tcl
-build/rsu_top/5_route.inputs: flow/route_top.tcl
 
 # Floorplan, power grid and placement
 build/%/1_floorplan.odb: build/%/1_floorplan.inputs
@@ -48,26 +46,31 @@ build/%/4_cts.odb: build/%/4_cts.inputs
 build/%/5_route.odb: build/%/5_route.inputs
 	$(call run_stage,$*,route,5_route)
 
+
+
+# The top's stages, for the top and for the late change's top
+define top_level
+build/$(1)/1_floorplan.inputs: $$(TILE_VIEWS) flow/floorplan_top.tcl
+build/$(1)/3_place.inputs: flow/place_top.tcl
+build/$(1)/4_cts.inputs: flow/cts_top.tcl flow/hold.tcl
+build/$(1)/5_route.inputs: flow/route_top.tcl
+
+# Parasitics of a routed database, one corner a session
+$$(foreach corner,$$(VIEW_CORNERS),$$(eval $$(call extract_corner,$(1),$$(corner))))
+
 # The top repairs each corner in a session of its own, because with both
 # loaded the register clock's latency mixes them
-build/rsu_top/4_cts.odb: build/rsu_top/4_cts.inputs
-	$(call run_stage,rsu_top,cts,4_cts,STAGE_ROLES=slow)
-	$(call run_stage,rsu_top,hold,4_cts_hold,STAGE_INPUT=4_cts STAGE_OUTPUT=4_cts)
+build/$(1)/4_cts.odb: build/$(1)/4_cts.inputs
+	$$(call run_stage,$(1),cts,4_cts,STAGE_ROLES=slow)
+	$$(call run_stage,$(1),hold,4_cts_hold,STAGE_INPUT=4_cts STAGE_OUTPUT=4_cts)
 
 # The top repairs hold on the global routes at the fast corner alone, in
 # a session between the global and the detailed part of the route stage
-build/rsu_top/5_route.inputs: flow/route_hold.tcl flow/cts_top.tcl flow/clock_gates.tcl
-build/rsu_top/5_route.odb: build/rsu_top/5_route.inputs
-	$(call run_stage,rsu_top,route,5_groute,STAGE_ROLES=slow ROUTE_PART=global STAGE_OUTPUT=5_groute)
-	$(call run_stage,rsu_top,route_hold,5_groute_hold,STAGE_INPUT=5_groute STAGE_OUTPUT=5_groute_hold)
-	$(call run_stage,rsu_top,route,5_route,STAGE_ROLES=slow ROUTE_PART=detail STAGE_INPUT=5_groute_hold)
-
-# Parasitics of a routed database, one corner a session
-define extract_corner
-build/rsu_top/%_$(1).spef: build/rsu_top/%.odb flow/extract.tcl flow/rsu_top.cfg.tcl
-	$$(call run_stage,rsu_top,extract,$$*_$(1)_extract,CORNER=$(1) ODB=$$< SPEF=$$@)
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call extract_corner,$(corner))))
+build/$(1)/5_route.inputs: flow/route_hold.tcl flow/cts_top.tcl flow/clock_gates.tcl
+build/$(1)/5_route.odb: build/$(1)/5_route.inputs
+	$$(call run_stage,$(1),route,5_groute,STAGE_ROLES=slow ROUTE_PART=global STAGE_OUTPUT=5_groute)
+	$$(call run_stage,$(1),route_hold,5_groute_hold,STAGE_INPUT=5_groute STAGE_OUTPUT=5_groute_hold)
+	$$(call run_stage,$(1),route,5_route,STAGE_ROLES=slow ROUTE_PART=detail STAGE_INPUT=5_groute_hold)
 
 # Repair of the top's slew, setup and hold on the routed and extracted
 # database: slew, setup and hold at the slow corner, then hold at the fast
@@ -83,35 +86,50 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call extract_corner,$(corner))))
 # then mends what those leave: port registers clocked early or late, and
 # slow nets with no room on the line from driver to loads (r35), and a
 # last fast session repairs the hold that its clock delays cost.
-build/rsu_top/6_repair.inputs: SETTINGS = $(OPENROAD_VERSION)
-build/rsu_top/6_repair.inputs: build/rsu_top/5_route.odb flow/repair.tcl flow/extract.tcl flow/pnr.mk $(call stage_scripts,rsu_top)
-build/rsu_top/6_repair.odb: build/rsu_top/6_repair.inputs build/rsu_top/5_route_ss_100C_1v60.spef
-	$(call run_stage,rsu_top,repair,6_repair_setup,STAGE_ROLES=slow STAGE_INPUT=5_route STAGE_OUTPUT=6_repair_setup)
-	$(call run_stage,rsu_top,extract,6_repair_setup_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
-	  ODB=build/rsu_top/6_repair_setup.odb SPEF=build/rsu_top/6_repair_setup_ss_100C_1v60.spef)
-	$(call run_stage,rsu_top,repair,6_repair_slow,STAGE_ROLES=slow STAGE_INPUT=6_repair_setup STAGE_OUTPUT=6_repair_slow)
-	$(call run_stage,rsu_top,extract,6_repair_slow_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
-	  ODB=build/rsu_top/6_repair_slow.odb SPEF=build/rsu_top/6_repair_slow_ff_n40C_1v95.spef)
-	$(call run_stage,rsu_top,repair,6_repair_fast,STAGE_ROLES=fast STAGE_INPUT=6_repair_slow STAGE_OUTPUT=6_repair_fast)
-	$(call run_stage,rsu_top,extract,6_repair_fast_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
-	  ODB=build/rsu_top/6_repair_fast.odb SPEF=build/rsu_top/6_repair_fast_ff_n40C_1v95.spef)
-	$(call run_stage,rsu_top,repair,6_repair_shift,STAGE_ROLES=fast REPAIR_MODE=shift STAGE_INPUT=6_repair_fast \
+build/$(1)/6_repair.inputs: SETTINGS = $$(OPENROAD_VERSION)
+build/$(1)/6_repair.inputs: build/$(1)/5_route.odb flow/repair.tcl flow/extract.tcl flow/pnr.mk $$(call stage_scripts,$(1))
+build/$(1)/6_repair.odb: build/$(1)/6_repair.inputs build/$(1)/5_route_ss_100C_1v60.spef
+	$$(call run_stage,$(1),repair,6_repair_setup,STAGE_ROLES=slow STAGE_INPUT=5_route STAGE_OUTPUT=6_repair_setup)
+	$$(call run_stage,$(1),extract,6_repair_setup_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+	  ODB=build/$(1)/6_repair_setup.odb SPEF=build/$(1)/6_repair_setup_ss_100C_1v60.spef)
+	$$(call run_stage,$(1),repair,6_repair_slow,STAGE_ROLES=slow STAGE_INPUT=6_repair_setup STAGE_OUTPUT=6_repair_slow)
+	$$(call run_stage,$(1),extract,6_repair_slow_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
+	  ODB=build/$(1)/6_repair_slow.odb SPEF=build/$(1)/6_repair_slow_ff_n40C_1v95.spef)
+	$$(call run_stage,$(1),repair,6_repair_fast,STAGE_ROLES=fast STAGE_INPUT=6_repair_slow STAGE_OUTPUT=6_repair_fast)
+	$$(call run_stage,$(1),extract,6_repair_fast_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
+	  ODB=build/$(1)/6_repair_fast.odb SPEF=build/$(1)/6_repair_fast_ff_n40C_1v95.spef)
+	$$(call run_stage,$(1),repair,6_repair_shift,STAGE_ROLES=fast REPAIR_MODE=shift STAGE_INPUT=6_repair_fast \
 	  STAGE_OUTPUT=6_repair_shift)
-	$(call run_stage,rsu_top,extract,6_repair_shift_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
-	  ODB=build/rsu_top/6_repair_shift.odb SPEF=build/rsu_top/6_repair_shift_ss_100C_1v60.spef)
-	$(call run_stage,rsu_top,repair,6_repair_slew,STAGE_ROLES=slow REPAIR_STEPS=slew STAGE_INPUT=6_repair_shift \
+	$$(call run_stage,$(1),extract,6_repair_shift_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+	  ODB=build/$(1)/6_repair_shift.odb SPEF=build/$(1)/6_repair_shift_ss_100C_1v60.spef)
+	$$(call run_stage,$(1),repair,6_repair_slew,STAGE_ROLES=slow REPAIR_STEPS=slew STAGE_INPUT=6_repair_shift \
 	  STAGE_OUTPUT=6_repair_slew)
-	$(call run_stage,rsu_top,extract,6_repair_slew_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
-	  ODB=build/rsu_top/6_repair_slew.odb SPEF=build/rsu_top/6_repair_slew_ss_100C_1v60.spef)
-	$(call run_stage,rsu_top,repair,6_repair_slew2,STAGE_ROLES=slow REPAIR_STEPS=slew STAGE_INPUT=6_repair_slew \
+	$$(call run_stage,$(1),extract,6_repair_slew_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+	  ODB=build/$(1)/6_repair_slew.odb SPEF=build/$(1)/6_repair_slew_ss_100C_1v60.spef)
+	$$(call run_stage,$(1),repair,6_repair_slew2,STAGE_ROLES=slow REPAIR_STEPS=slew STAGE_INPUT=6_repair_slew \
 	  STAGE_OUTPUT=6_repair_slew2)
-	$(call run_stage,rsu_top,extract,6_repair_slew2_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
-	  ODB=build/rsu_top/6_repair_slew2.odb SPEF=build/rsu_top/6_repair_slew2_ss_100C_1v60.spef)
-	$(call run_stage,rsu_top,repair,6_repair_fix,STAGE_ROLES=slow REPAIR_STEPS=fix STAGE_INPUT=6_repair_slew2 \
+	$$(call run_stage,$(1),extract,6_repair_slew2_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+	  ODB=build/$(1)/6_repair_slew2.odb SPEF=build/$(1)/6_repair_slew2_ss_100C_1v60.spef)
+	$$(call run_stage,$(1),repair,6_repair_fix,STAGE_ROLES=slow REPAIR_STEPS=fix STAGE_INPUT=6_repair_slew2 \
 	  STAGE_OUTPUT=6_repair_fix)
-	$(call run_stage,rsu_top,extract,6_repair_fix_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
-	  ODB=build/rsu_top/6_repair_fix.odb SPEF=build/rsu_top/6_repair_fix_ff_n40C_1v95.spef)
-	$(call run_stage,rsu_top,repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=6_repair_fix STAGE_OUTPUT=6_repair)
+	$$(call run_stage,$(1),extract,6_repair_fix_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
+	  ODB=build/$(1)/6_repair_fix.odb SPEF=build/$(1)/6_repair_fix_ff_n40C_1v95.spef)
+	$$(call run_stage,$(1),repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=6_repair_fix STAGE_OUTPUT=6_repair)
+
+# The top's final database comes from the repair on the routed database
+build/$(1)/final.inputs: build/$(1)/6_repair.odb
+build/$(1)/final.odb build/$(1)/final.def &: build/$(1)/final.inputs
+	$$(call run_stage,$(1),finish,final,STAGE_INPUT=6_repair)
+
+build/$(1)/final.gds: build/$(1)/final.def flow/stream_gds.py build/rsu_tile/final.gds
+	$$(call stream_gds,$(1),$$(KIT)/sky130_fd_sc_hd.tlef $$(KIT)/sky130_fd_sc_hd_merged.lef \
+	  $$(KIT)/$$(SRAM).lef build/rsu_tile/rsu_tile.lef,$$(CELL_GDS) $$(SRAM_VIEWS)/gds/$$(SRAM).gds build/rsu_tile/final.gds,rsu_top)
+endef
+define extract_corner
+build/$(1)/%_$(2).spef: build/$(1)/%.odb flow/extract.tcl flow/$(1).cfg.tcl
+	$$(call run_stage,$(1),extract,$$*_$(2)_extract,CORNER=$(2) ODB=$$< SPEF=$$@)
+endef
+$(foreach level,$(TOP_LEVELS),$(eval $(call top_level,$(level))))
 
 # Timing of a routed top in every mode and corner, one session each, as
 # sign-off times it (make timing-6_repair, timing-final)
@@ -134,10 +152,6 @@ timing-%: $(foreach corner,$(VIEW_CORNERS),build/rsu_top/%_$(corner).spef) flow/
 build/%/final.odb build/%/final.def &: build/%/final.inputs
 	$(call run_stage,$*,finish,final,STAGE_INPUT=5_route)
 
-# The top's final database comes from the repair on the routed database
-build/rsu_top/final.inputs: build/rsu_top/6_repair.odb
-build/rsu_top/final.odb build/rsu_top/final.def &: build/rsu_top/final.inputs
-	$(call run_stage,rsu_top,finish,final,STAGE_INPUT=6_repair)
 
 # GDS, merged from the cells' and macros' own layouts: $(1) folder, $(2)
 # LEF files, $(3) GDS files, $(4) design when it differs from the folder
@@ -149,9 +163,6 @@ stream_gds = $(KLAYOUT) -r flow/stream_gds.py -rd design=$(or $(4),$(1)) -rd def
   grep -E '^gds: ' build/$(1)/final_gds.log | tail -3
 build/rsu_tile/final.gds: build/rsu_tile/final.def flow/stream_gds.py
 	$(call stream_gds,rsu_tile,$(KIT)/sky130_fd_sc_hd.tlef $(KIT)/sky130_fd_sc_hd_merged.lef,$(CELL_GDS))
-build/rsu_top/final.gds: build/rsu_top/final.def flow/stream_gds.py build/rsu_tile/final.gds
-	$(call stream_gds,rsu_top,$(KIT)/sky130_fd_sc_hd.tlef $(KIT)/sky130_fd_sc_hd_merged.lef \
-	  $(KIT)/$(SRAM).lef build/rsu_tile/rsu_tile.lef,$(CELL_GDS) $(SRAM_VIEWS)/gds/$(SRAM).gds build/rsu_tile/final.gds)
 
 # Tile views for the top, one session for each corner
 build/rsu_tile/views.inputs: SETTINGS = $(OPENROAD_VERSION) $(TILE_VIEW_SOURCE)

@@ -2,7 +2,6 @@
 
 source flow/rsu_top.cfg.tcl
 set results build/rsu_top_eco
-set pnr_threads $threads
 
 # Read the patched copy of the sources
 set design_json $results/design.json

@@ -1,7 +1,7 @@
 include = "signoff/rsu_top.limits.toml"
 design = "build/rsu_top_eco/design.json"
 
-# The frozen database that the ECO stage started from (make's ECO_INPUT)
+# The frozen top's final database, that the late change's top is compared with
 [vars]
 frozen = "build/rsu_top/final.odb"
 
@@ -90,15 +90,16 @@ sources.VSS = [
   ["met5", 3839.22, 5.00],
 ]
 
-# The change replaces the token state copies and the checker whole and
-# keeps the outline, the macros and the pins. Placement and the clock tree
-# are held too, except for the replaced modules' cells, the fillers that
-# made room for them and the new flip-flops that joined the tree.
+# The late change's top is laid out anew from the frozen floorplan: the
+# floorplan and power grid scripts are the frozen top's, so the outline,
+# the pins, the macros' places and the supply entries are the same, while
+# placement, clock tree and routes are new. The change as an edit of the
+# frozen routed database did not route in the merge column (records r25,
+# r27, r35 and r36), so placement and the clock tree are not kept.
 [frozen]
 start = "$frozen"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ring_merge/u_state_a/*", "u_ring_merge/u_state_b/*", "u_checker/*", "FILLER*"]
-reason = "the late change replaces the token state copies and the checker, whose cells take the old cells' sites and the room that fillers held"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the late change is placed and routed anew from the frozen floorplan, because its logic does not fit the merge column's routing as an edit of the frozen routed database"
 
 # Shares of the east link with every tile saturated (Late change)
 [[goal]]
