@@ -127,6 +127,7 @@ signoff: finish
 	$(SIGNOFF) signoff/rsu_top.toml || status=1; \
 	{ $(MAKE) eco && $(SIGNOFF) signoff/rsu_top_eco.toml; } || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
 .PHONY: clean

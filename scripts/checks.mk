@@ -1,7 +1,10 @@
 # Project checks beside sign-off
 
-CHECKS := build/checks
-CHECK_LEVELS := rsu_tile rsu_top
+# The top level checked: rsu_top, or rsu_top_eco for the late change's top
+# (make checks-eco)
+CHECK_TOP ?= rsu_top
+CHECKS ?= build/checks
+CHECK_LEVELS := rsu_tile $(CHECK_TOP)
 CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHECK_MODES := func shift
 CHECK_STA := sta -no_init -exit
@@ -20,9 +23,9 @@ level_netlist = $(or $(wildcard $(call signoff_netlist,$(1))),$(CHECKS)/netlist/
 level_final = $(or $(wildcard $(call signoff_netlist,$(1))),$(wildcard build/$(1)/final.odb))
 
 TILE_NETLIST ?= $(call level_netlist,rsu_tile)
-TOP_NETLIST ?= $(call level_netlist,rsu_top)
+TOP_NETLIST ?= $(call level_netlist,$(CHECK_TOP))
 TILE_CHAINS ?= build/rsu_tile/scan_chains.txt
-TOP_CHAINS ?= build/rsu_top/scan_chains.txt
+TOP_CHAINS ?= build/$(CHECK_TOP)/scan_chains.txt
 
 define level_views
 $(CHECKS)/netlist/$(1)_%.v: build/$(1)/%.odb scripts/scan_shift/write_netlist.tcl
@@ -44,12 +47,12 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call level_views,$(level))))
 # Until then each level's estimate serves every corner, read with the netlist
 # written from the same database, whose names it matches. Clocks propagate
 # once both levels have their final layout.
-FLAT_EXTRACTED := $(and $(wildcard $(call signoff_netlist,rsu_tile)),$(wildcard $(call signoff_netlist,rsu_top)))
-FLAT_CLOCK_TREE := $(if $(and $(call level_final,rsu_tile),$(call level_final,rsu_top)),1,0)
+FLAT_EXTRACTED := $(and $(wildcard $(call signoff_netlist,rsu_tile)),$(wildcard $(call signoff_netlist,$(CHECK_TOP))))
+FLAT_CLOCK_TREE := $(if $(and $(call level_final,rsu_tile),$(call level_final,$(CHECK_TOP))),1,0)
 flat_netlist = $(if $(FLAT_EXTRACTED),$(call signoff_netlist,$(1)),$(CHECKS)/netlist/$(1)_$(call layout_stage,$(1)).v)
 flat_spef = $(if $(FLAT_EXTRACTED),$(call signoff_spef,$(1),$(2)),$(CHECKS)/parasitics/$(1)_$(call layout_stage,$(1)).spef)
 FLAT_TILE_NETLIST ?= $(call flat_netlist,rsu_tile)
-FLAT_TOP_NETLIST ?= $(call flat_netlist,rsu_top)
+FLAT_TOP_NETLIST ?= $(call flat_netlist,$(CHECK_TOP))
 flat_mode = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 
@@ -58,7 +61,7 @@ flat_session = set -o pipefail; mkdir -p $(3); \
   CORNER=$(call flat_corner,$(2)) MODE=$(call flat_mode,$(2)) OUT=$(3) \
   PARASITICS=$(if $(FLAT_EXTRACTED),extracted,estimate) CLOCK_TREE=$(FLAT_CLOCK_TREE) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-  TOP_SPEF=$(call flat_spef,rsu_top,$(call flat_corner,$(2))) \
+  TOP_SPEF=$(call flat_spef,$(CHECK_TOP),$(call flat_corner,$(2))) \
   TILE_SPEF=$(call flat_spef,rsu_tile,$(call flat_corner,$(2))) $(4) \
   $(CHECK_STA) scripts/$(1)/$(1).tcl 2>&1 | tee $(3)/$(subst -,_,$(2)).log | grep --line-buffered '^$(1):'; \
   grep -q '^$(1): .*: pass' $(3)/$(subst -,_,$(2)).log
@@ -73,9 +76,9 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) \
 .PHONY: scan-shift scan-shift-flat scan-shift-fault $(addprefix scan-shift-,$(CHECK_LEVELS))
 scan-shift: $(addprefix scan-shift-,$(CHECK_LEVELS))
 
-scan-shift-rsu_tile scan-shift-rsu_top scan-shift-flat: scan-shift-%: $(TILE_NETLIST) $(TOP_NETLIST) scripts/scan_shift/run.sh scripts/scan_shift/scan_shift_tb.sv
+$(addprefix scan-shift-,$(CHECK_LEVELS)) scan-shift-flat: scan-shift-%: $(TILE_NETLIST) $(TOP_NETLIST) scripts/scan_shift/run.sh scripts/scan_shift/scan_shift_tb.sv
 	TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) TILE_CHAINS=$(TILE_CHAINS) TOP_CHAINS=$(TOP_CHAINS) \
-	  OUT=$(CHECKS)/scan_shift/$* scripts/scan_shift/run.sh $*
+	  OUT=$(CHECKS)/scan_shift/$* scripts/scan_shift/run.sh $(patsubst %_eco,%,$*)
 
 # Break two tile chains, one a flop short and one open, and expect both caught
 scan-shift-fault: build/rsu_tile/$(call layout_stage,rsu_tile).odb scripts/scan_shift/break_chains.tcl scripts/scan_shift/run.sh
@@ -146,7 +149,7 @@ clock-skew-fault: $(SKEW_FAULT_VIEWS) scripts/flat_timing/flat_session.tcl scrip
 
 # Static IR drop of both levels added per rail
 TILE_IR_REPORT ?= build/signoff/rsu_tile/report.json
-TOP_IR_REPORT ?= build/signoff/rsu_top/report.json
+TOP_IR_REPORT ?= build/signoff/$(CHECK_TOP)/report.json
 
 .PHONY: ir-sum ir-sum-fault
 ir-sum: scripts/ir_sum/ir_sum.tcl
@@ -174,4 +177,10 @@ ir-sum-fault: scripts/ir_sum/ir_sum.tcl
 # Every check and every fault case
 .PHONY: checks checks-fault
 checks: scan-shift flat-timing clock-skew ir-sum
+
+# The same checks on the late change's top, with its sign-off netlist and
+# parasitics
+.PHONY: checks-eco
+checks-eco:
+	$(MAKE) -k CHECK_TOP=rsu_top_eco CHECKS=build/checks_eco checks
 checks-fault: scan-shift-fault flat-timing-fault flat-annotation-fault clock-skew-fault ir-sum-fault
