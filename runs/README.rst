@@ -593,3 +593,26 @@ beside this file give the cause and the fix.
      - 0
      - 174,753
      - r35_top_signoff
+   * - eco-edit-r36
+     - top, late change
+     - edits of r35f's final database judged at global route, with a
+       control on the frozen netlist each (room, modules' areas, column
+       legalized or placed again, places from p1)
+     - \-
+     - \-
+     - \-
+     - 1,052 to 30,822
+     - \-
+     - \-
+     - r36_eco_capacity
+   * - p1
+     - top, late change
+     - patched netlist placed from scratch in the frozen floorplan,
+       route stage's global part
+     - +0.075
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+     - r36_eco_capacity
