@@ -110,34 +110,27 @@ Closed:
   smallest tile at 125 permille, mutants and coverage pass
 
 Open:
-- the late change as an ECO (`make eco`): its first session's detailed
-  routing does not converge. On r35b's top, with the room of 100 x 100 um
-  kept in the merge column's upper part and the new token-state logic
-  placed in it, the router left 22,476, 17,234, 16,114 and 13,352
-  violations after its first four passes (about 15 minutes a pass) and
-  was stopped; earlier tops gave 16,473 and 13,601 after two passes
-  (`runs/r25_eco_route.rst`). The edit broke the database's list of free
-  cell slots by setting fillers it had destroyed back to PLACED, so that a
-  later cell overwrote another; that is fixed (commit ab46dbf), and the
-  router's pace did not change with it. On r35f, after two passes, half
-  of the violations lay in or within 100 um of the room and a quarter
-  against packet buffer 3's SRAM, while the room holds only 18.9 signal
-  pins per 100 um2. A global route of the edited database with every
-  frozen wire kept overflows in 3,504 gcells over the merge column, the
-  south strip beside it and that SRAM, and removing the wires of every
-  net through the column as well did not help: the column's routing is
-  full once the frozen top is routed. The ECO's logic needs room where
-  the routing has room, or tracks kept free in the frozen top's route;
-  either changes the frozen top. The ECO has no final database, hand-off
-  view or sign-off
+- the late change's layout. As an edit of the frozen routed database
+  (`make eco-edit`) its detailed routing does not converge: the change's
+  logic does not fit the merge column's routing once the frozen top is
+  placed and routed. Every way of placing it that r36 tried, judged at
+  global route with the frozen wires kept, overflowed (1,052 to 30,822
+  gcells), against 704 to 7,998 for the same procedure with the frozen
+  netlist, and earlier detailed routes stalled at 4,811 to 13,352
+  violations (`runs/r36_eco_capacity.rst`, and the r25, r27 and r35
+  records). Placed from scratch in the frozen floorplan, the patched top
+  routes globally with no overflow (p1). Since commit 903878d, `make eco`
+  lays the late change's top out anew from the frozen floorplan with the
+  top's own stages, so the outline, pins, macros and supply entries are
+  the frozen top's and placement, clock tree and routes are its own; its
+  sign-off configuration keeps ports, pins, pin order and outline from
+  the frozen database. That build was running when this README was
+  written, and the late change's top is not signed off
 - `make signoff` from a clean checkout has not been run to its end since
-  r11. r35f reused stage databases through their content stamps, its
-  route stage's detailed part was run by hand with the recipe's command,
-  and its last three repair sessions by hand with the recipe's
-  environment. A clean `make signoff` started at commit cde84f2 rebuilt
-  the tile and the top through its global route byte for byte equal to
-  r35's files; its detailed routing was running when this README was
-  written (`runs/r35_top_signoff.rst`)
+  r11. A clean `make signoff` started at commit cde84f2 rebuilt the tile
+  and the top through the route stage byte for byte equal to r35's files
+  (sha256 of every database up to the routed one); its repair stage was
+  running when this README was written (`runs/r35_top_signoff.rst`)
 - release 1.0 has not been made (see below)
 - small margins on r35f: static drop 1.997% against 2% at the top, clk
   port registers 0.434 ns from their mean against 0.5 ns, hold +0.031 ns
@@ -186,9 +179,10 @@ simulation, and ends with a line `N passed, N failed`.
 | `make timing-STAGE` | the routed top's timing (for example `timing-final`) in every mode and corner, one session each, as sign-off times it |
 | `make views` | the tile's LEF and Liberty for the top |
 | `make handoff` | hand-off views of the tile, the top and the ECO top in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC, tile port budgets) |
-| `make eco` | the late change as an ECO: patches a copy of the sources with `eco/`, synthesizes it and edits the frozen top's routed database (`build/rsu_top_eco/`) |
+| `make eco` | the late change's top: patches a copy of the sources with `eco/`, synthesizes it and lays it out anew from the frozen floorplan with the top's own stages (`build/rsu_top_eco/`) |
+| `make eco-edit` | the late change as an edit of the frozen top's routed database (`build/rsu_top_eco/6_eco.odb`); its detailed routing does not converge |
 | `make signoff` | every level and the ECO from a clean checkout to GDS, then the sign-off command and the own checks |
-| `make checks` | own checks: scan shift, flat timing, port-register skew, IR sum |
+| `make checks`, `make checks-eco` | own checks on the top or on the late change's top: scan shift, flat timing, port-register skew, IR sum |
 | `make xcheck`, `make checker-codes`, `make checker-codes-idle` | four-state control outputs after reset; code inputs of every checker cell over the workload, and over its first 20 cycles out of reset |
 | `make checks-fault`, `make checker-codes-idle-fault`, `make assertions-fault` | each own check run once on a broken input, where it must fail |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
