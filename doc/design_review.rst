@@ -158,9 +158,11 @@ its figure, and a case that no test covers yet says so in its row.
        it has matched that turn's words or has no packet ready. The frozen
        design keeps exhaustive service.
      - ``+test=saturation`` of the patched design (upstream share at least
-       500 permille). The ECO's sign-off configuration is
-       ``signoff/rsu_top_eco.toml``; its layout does not route yet (*Runs*,
-       run records r20, r25 and r35), so it has not been signed off.
+       500 permille). The late change's sign-off configuration is
+       ``signoff/rsu_top_eco.toml``. As an edit of the frozen routed
+       database its layout does not route (run records r25, r27, r35 and
+       r36); its top is laid out anew from the frozen floorplan
+       (``make eco``), and it has not been signed off.
    * - S4
      - An AXI access was taken, and a core reset alone then reset the register
        block. The access was dropped, and the master waits for ever for a
@@ -210,11 +212,12 @@ Second review
 
 Cases S1 to S5 come from a second review of the plan, also found by reading
 it against the requirements before any RTL was written. S1, S2, S4 and S5 are
-fixed in the specification. S3 is built as the late change, an ECO on the
+fixed in the specification. S3 is built as the late change beside the
 frozen design, which keeps exhaustive service. Its rule was reviewed again
 before its RTL was written (cases L1 to L7). It needs new logic beside the
-token state rather than spare cells, so the layout keeps a room free for it
-there.
+token state rather than spare cells; the layout keeps a room free for it
+there, but the change does not route as an edit of the frozen routed
+database, so its top is laid out anew from the frozen floorplan.
 
 Later findings
 ==============
@@ -242,8 +245,8 @@ the bench runs ``+test=saturation``, ``+test=backlog`` and
 ``+test=turn_resets`` and the check of every packet start against the turn
 rule, and it adds the model runs ``backbone_msgs-late`` and
 ``backbone_msgs-late-wait`` with their broken variants (*Protocol Models*,
-Late change). The ECO is not built yet, so you run them on a copy of the
-tree with the patch applied (``patch -p1``).
+Late change). They run on a copy of the tree with the patch applied
+(``patch -p1``), which ``make eco`` makes in ``build/rsu_top_eco/src``.
 
 .. list-table::
    :header-rows: 1

@@ -494,14 +494,14 @@ inserted 16 words (*RSU Periphery Specification*, section Late change):
    are.
 
 With every tile saturated, upstream gets at least half of the downstream
-cycles. The change is delivered as an ECO database of the top
-(``build/rsu_top_eco/final.odb`` with its GDS and netlist), which a script
-makes from the frozen database, and its views are built into
-``build/handoff/rsu_top_eco/`` like the frozen top's. The outline, the
-macros, the pins and the supply entries are kept, so the abstract and the
-abutment above hold for both. The timing models, parasitics and budgets
-differ. The change is not built in r11, and
-``make handoff`` stops at the ECO view with a message until it is.
+cycles. The change is delivered as a database of its own top
+(``build/rsu_top_eco/final.odb`` with its GDS and netlist), laid out by the
+top's own stages from the frozen floorplan (``make eco``), and its views are
+built into ``build/handoff/rsu_top_eco/`` like the frozen top's. The
+floorplan and power grid scripts are the frozen top's, so the outline, the
+macros, the pins and the supply entries are the same, and the abstract and
+the abutment above hold for both. Placement, clock tree, routes, timing
+models, parasitics and budgets differ.
 
 SRAM model
 ==========
@@ -530,16 +530,15 @@ Open misses
    The top passes sign-off in r35f; the entries below are what stays open
    for the unit as a whole.
 
-* The late change is built as an ECO script (``make eco``), but its first
-  session's detailed routing does not converge: 22,476 violations after
-  the first pass and 13,352 after the fourth on r35b's top, at about 15
-  minutes a pass, against 16,473 and 13,601 after two passes on r25's top
-  (run records r20, r25, r27 and r35). It has no final database, hand-off
-  view or sign-off.
-* ``make signoff`` from a clean checkout has not been run since r11. r35f
-  reused r35's route stage, whose detailed part was run by hand with the
-  recipe's command, and its last three repair sessions were run by hand
-  with the recipe's environment.
+* The late change as an edit of the frozen routed database
+  (``make eco-edit``) does not route: its detailed routing stalled at 4,811
+  to 13,352 violations, and every placement of the change tried at global
+  route overflowed (run records r25, r27, r35 and r36). The late change's
+  top is laid out anew from the frozen floorplan (``make eco``); it is not
+  signed off yet.
+* ``make signoff`` from a clean checkout has not been run to its end since
+  r11. A clean run started at commit cde84f2 rebuilt the tile and the top
+  through the route stage byte for byte equal to r35's databases.
 * Margins on r35f: the static drop at the top is 1.997% against 2% (2.005%
   with the tile's, against 3%), the clk port registers sit within 0.434 ns
   of their mean at ss against 0.5 ns, and hold is +0.031 ns at ff on the

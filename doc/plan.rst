@@ -567,19 +567,19 @@ address pins sit low on the east face.
        port 1 address pins, since the gaps carry routing alone.
 
 The late change needs new logic beside the token state, not a metal-only
-edit, so no spare cells are placed. Instead a room of 100 x 100 um is
-kept free in the merge column, 100 um above the token state's centroid as
-the first placement puts it. Fixed filler cells hold it through placement,
-the clock tree and routing, and the route stage hands it back to ordinary
-filler before the final fill. The placement stage writes its corners to
-``build/rsu_top/eco_room.txt``, and the ECO places the token state's new
-logic there after removing the filler; the flops keep the frozen flops'
-sites. The change adds about 220 cells and 1,600 um2 (16 flip-flops).
-A room of 60 x 60 um left no routing for the change's nets in the
-column's dense lower part, and one of 100 x 100 um centred on the token
-state pushed logic into that part until the top no longer routed; 100 um
-higher, in the column's upper part, the last full global route has no overflow
-(runs r27, r34 and e1).
+edit, so no spare cells are placed. A room of 100 x 100 um is kept free in
+the merge column, 100 um above the token state's centroid as the first
+placement puts it. Fixed filler cells hold it through placement, the clock
+tree and routing, and the route stage hands it back to ordinary filler
+before the final fill. The placement stage writes its corners to
+``build/rsu_top/eco_room.txt``. The change adds about 220 cells and
+1,600 um2 (16 flip-flops). As an edit of the frozen routed database
+(``make eco-edit``), with the token state's new logic in the room or
+among its old cells, the change does not route: the column's routing
+round the token state is full once the frozen top is routed (run records
+r25, r27, r35 and r36). The late change's top is therefore laid out anew
+from the frozen floorplan (``make eco``, *Late change* below), where the
+patched top routes globally with no overflow (run p1).
 
 Pins
 ----
@@ -885,11 +885,11 @@ Late change
 ===========
 
 In a full segment, exhaustive service lets the units near the end cap starve
-the traffic that comes from further west. The change is an ECO in the top's
-logic beside the token state, and it keeps the outline, the macros and the
-pins. The frozen design keeps exhaustive service, and the ECO implements the
-rule below (S3, with the review cases L1 to L7 of *Design Review*). A word
-here is a backbone word, the header included.
+the traffic that comes from further west. The change is in the top's logic
+beside the token state, and its top keeps the frozen top's outline, macros,
+pins and supply entries. The frozen design keeps exhaustive service, and the
+late change's top implements the rule below (S3, with the review cases L1 to
+L7 of *Design Review*). A word here is a backbone word, the header included.
 
 1. A tile's turn ends at the end of the packet with which its words in the
    turn reach 16, if another source has a packet ready then, and otherwise at
@@ -1030,5 +1030,7 @@ r07 and r08) called for no RTL change, and no review row or test is open
 against the RTL. Coverage has joined the checks run on each landing. From
 now on an RTL change needs a reason from a report, a review or a failing
 test, and the RTL and scripts of the frozen design are left untouched so
-that make can rebuild its database. The late change is an ECO script on that
-database, and its RTL or test changes live as a patch in ``eco/``.
+that make can rebuild its database. The late change's RTL and test changes
+live as a patch in ``eco/``, and its top is laid out by the top's own stages
+from the frozen floorplan (``make eco``), since the change does not route as
+an edit of the frozen routed database (run record r36).
