@@ -174,6 +174,23 @@ ir-sum-fault: scripts/ir_sum/ir_sum.tcl
 	grep -q 'VDD .*= 3.300 % .*FAIL' $(CHECKS)/ir_sum_fault/check.log
 	@echo "ir-sum-fault: VDD over 3% caught"
 
+# The late change's top keeps the frozen top's macros in place
+.PHONY: macro-places macro-places-fault
+macro-places: build/rsu_top/final.odb build/rsu_top_eco/final.odb scripts/macro_places/macro_places.tcl
+	set -o pipefail; REFERENCE_ODB=build/rsu_top/final.odb ODB=build/rsu_top_eco/final.odb \
+	  $(CHECK_OPENROAD) scripts/macro_places/macro_places.tcl 2>&1 | grep '^macro_places: .*macros'
+
+# Turn the elastic buffer in a copy of the frozen top's floorplan and
+# expect the comparison with the frozen floorplan to fail
+macro-places-fault: build/rsu_top/1_floorplan.odb scripts/macro_places/macro_places.tcl scripts/floorplan_check/rotate_macro.tcl
+	mkdir -p $(CHECKS)/macro_places_fault
+	SOURCE_ODB=$< TARGET_ODB=$(CHECKS)/macro_places_fault/rotated.odb $(CHECK_OPENROAD) scripts/floorplan_check/rotate_macro.tcl
+	if REFERENCE_ODB=$< ODB=$(CHECKS)/macro_places_fault/rotated.odb $(CHECK_OPENROAD) \
+	  scripts/macro_places/macro_places.tcl > $(CHECKS)/macro_places_fault/check.log 2>&1; then \
+	  echo "macro-places-fault: the turned macro passed"; exit 1; fi
+	grep -q 'elastic.*FAIL' $(CHECKS)/macro_places_fault/check.log
+	@echo "macro-places-fault: the turned macro caught"
+
 # Every check and every fault case
 .PHONY: checks checks-fault
 checks: scan-shift flat-timing clock-skew ir-sum
@@ -182,5 +199,5 @@ checks: scan-shift flat-timing clock-skew ir-sum
 # parasitics
 .PHONY: checks-eco
 checks-eco:
-	$(MAKE) -k CHECK_TOP=rsu_top_eco CHECKS=build/checks_eco checks
-checks-fault: scan-shift-fault flat-timing-fault flat-annotation-fault clock-skew-fault ir-sum-fault
+	$(MAKE) -k CHECK_TOP=rsu_top_eco CHECKS=build/checks_eco checks macro-places
+checks-fault: scan-shift-fault flat-timing-fault flat-annotation-fault clock-skew-fault ir-sum-fault macro-places-fault
