@@ -265,10 +265,31 @@ A clean build
 -------------
 
 ``make signoff NUM_THREADS=6`` was started at 17:10 from a fresh clone of
-commit cde84f2 into an empty build folder. By 17:38 it had rebuilt the
-tile to its views and the top through its global route; each of these
-files equals r35's byte for byte (sha256): the tile's routed and final
-databases, netlist and ss Liberty view, the top's synthesized netlist, and
-its floorplan, power grid, placement, clock tree, global route and hold
-repair databases. Its detailed routing was running when this record was
-written; the rest of that run is not in it.
+commit cde84f2 into an empty build folder, stopped by the end of a session
+in the top's detailed routing, and resumed by make in the next session
+from its content stamps (the top's global route ran again and gave the
+same database). It rebuilt every stage by make with 6 threads, where r35f
+had run the route stage's detailed part and its last three repair
+sessions by hand and its first repair sessions with 12 threads. Each of
+these files equals r35's byte for byte (sha256): the tile's routed and
+final databases, netlist and ss Liberty view; the top's synthesized
+netlist, floorplan, power grid, placement, clock tree, global route, hold
+repair, routed database, the repair stage's first session and its last
+database, and the final database, DEF and netlist. The GDS files differ
+only in the time stamps that the stream writer puts in them: each has the
+same size as r35's, and every differing byte (1,280 in the tile's, 2,208
+in the top's) lies in a library or structure header record (BGNLIB,
+BGNSTR), which carry the dates.
+
+The run ended with SIGNOFF PASS for the tile (28 checks passed) and for
+the top (30 checks passed; ``lock`` is not applicable in a clone outside
+the project's folder, and ``frozen``, ``rebuilt`` and ``faults`` as in
+r35f), with r35f's figures: setup +0.082 ns at ss, hold +0.031 ns, power
+131.74 mW, cell area 174,753 um2. Its ``make eco`` step was the edit of
+the frozen database of commit cde84f2, whose detailed routing does not
+converge (r36 record); that session was stopped on purpose after the
+edit's first seconds, so make signoff ended with an error on that step
+alone. ``make -k checks`` then passed in full: scan shift of every chain
+of both levels, flat timing in both modes at every corner (hold into the
+tiles +0.026 ns at ff in func), the port registers against the top's mean
+at every corner, and the summed drop (2.005% on VDD, 1.984% on VSS).
