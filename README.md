@@ -105,6 +105,12 @@ Closed:
   GDS, LEF, Liberty at three corners each written in a session of its
   own, netlists including the flat one (four tiles, 324,707 leaf
   instances), SPEF per corner, SDC per mode and the tile's port budgets
+- a clean `make signoff` (commit cde84f2, 6 threads, an empty build
+  folder) rebuilt the tile and the top byte for byte equal to r35f's
+  databases and netlists (GDS alike but for their date records), gave
+  SIGNOFF PASS for both and passed `make -k checks`; its late-change step
+  was that commit's edit of the frozen database, stopped on purpose
+  (`runs/r35_top_signoff.rst`, A clean build)
 - the late change: its review rows, RTL, bench and model as a patch in
   `eco/`; on the patched RTL the bench passes with upstream at 500 and the
   smallest tile at 125 permille, mutants and coverage pass
@@ -126,11 +132,6 @@ Open:
   sign-off configuration keeps ports, pins, pin order and outline from
   the frozen database. That build was running when this README was
   written, and the late change's top is not signed off
-- `make signoff` from a clean checkout has not been run to its end since
-  r11. A clean `make signoff` started at commit cde84f2 rebuilt the tile
-  and the top through the route stage byte for byte equal to r35's files
-  (sha256 of every database up to the routed one); its repair stage was
-  running when this README was written (`runs/r35_top_signoff.rst`)
 - release 1.0 has not been made (see below)
 - small margins on r35f: static drop 1.997% against 2% at the top, clk
   port registers 0.434 ns from their mean against 0.5 ns, hold +0.031 ns
@@ -145,12 +146,14 @@ verdict SIGNOFF PASS counts as signed off.
 
 ## Release 1.0
 
-Release 1.0 has not been made, because the late change's ECO has no final
-database and `make signoff` from a clean checkout has not been run. `signoff
-run --release` was run on the tile at commit 6ca2d25 and gave SIGNOFF
-PASS, and on r35f's top at commit 518196b, where it gave SIGNOFF PASS (31 checks passed, `record` among them). The
-ECO's configuration was not run. The table gives the frozen top beside
-the ECO.
+Release 1.0 has not been made, because the late change's top has not
+been signed off and `make signoff` from a clean checkout has not yet been
+run after the last change (the clean run of commit cde84f2 signed off the
+tile and the frozen top, see Status). `signoff run --release` was run on
+the tile at commit 6ca2d25 and gave SIGNOFF PASS, and on r35f's top at
+commit 518196b, where it gave SIGNOFF PASS (31 checks passed, `record`
+among them). The late change's configuration has not been run with
+`--release`. The table gives the frozen top beside the late change's top.
 
 | Target | Frozen top (r35f) | ECO |
 |---|---|---|
