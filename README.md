@@ -30,10 +30,11 @@ make at commit dce795e, the route stage's detailed part by hand with the
 recipe's command, the repair stage by make, and the repair stage's fix
 and last fast sessions (commit e3ea773) by hand with the recipe's
 environment on r35's last slew session, then the finish stage by make
-(`runs/r35_top_signoff.rst`, `runs/r34_top_rebuild.rst`). The flow of
-commit e3ea773 builds the same stages in the same order; a clean `make
-signoff` of it has so far rebuilt the tile and the top through global
-route byte for byte equal to r35's files, and has not reached its end. SRAM timing and power rest on the kit's
+(`runs/r35_top_signoff.rst`, `runs/r34_top_rebuild.rst`). A clean `make
+signoff` of commit cde84f2, which builds the same stages in the same
+order, rebuilt the tile and r35f's top byte for byte (databases and
+netlists), signed both off again with the same figures and passed the own
+checks. SRAM timing and power rest on the kit's
 typical-only view, so every figure that involves an SRAM is an estimate.
 
 | Target (specification) | Required | Measured | Run |
