@@ -536,9 +536,9 @@ Open misses
   route overflowed (run records r25, r27, r35 and r36). The late change's
   top is laid out anew from the frozen floorplan (``make eco``); it is not
   signed off yet.
-* ``make signoff`` from a clean checkout has not been run to its end since
-  r11. A clean run started at commit cde84f2 rebuilt the tile and the top
-  through the route stage byte for byte equal to r35's databases.
+* ``make signoff`` from a clean checkout has not been run after the late
+  change's top was laid out anew. The clean run of commit cde84f2 rebuilt
+  the tile and r35f's top byte for byte and signed both off.
 * Margins on r35f: the static drop at the top is 1.997% against 2% (2.005%
   with the tile's, against 3%), the clk port registers sit within 0.434 ns
   of their mean at ss against 0.5 ns, and hold is +0.031 ns at ff on the
