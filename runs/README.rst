@@ -616,3 +616,16 @@ beside this file give the cause and the fix.
      - \-
      - \-
      - r36_eco_capacity
+   * - signoff-clean-cde84f2
+     - tile and top
+     - clean make signoff of commit cde84f2 (6 threads, empty build
+       folder): both levels byte for byte equal to r16a's and r35f's
+       databases, SIGNOFF PASS for both, own checks pass; its late-change
+       step (that commit's edit of the frozen database) stopped on purpose
+     - +0.082
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 174,753
+     - r35_top_signoff

@@ -150,10 +150,10 @@ verdict SIGNOFF PASS counts as signed off.
 Release 1.0 has not been made, because the late change's top has not
 been signed off and `make signoff` from a clean checkout has not yet been
 run after the last change (the clean run of commit cde84f2 signed off the
-tile and the frozen top, see Status). `signoff run --release` was run on
-the tile at commit 6ca2d25 and gave SIGNOFF PASS, and on r35f's top at
-commit 518196b, where it gave SIGNOFF PASS (31 checks passed, `record`
-among them). The late change's configuration has not been run with
+tile and the frozen top, see Status). `signoff run --release` gave SIGNOFF
+PASS on the tile (29 checks passed) and on r35f's top (31 checks passed,
+`record` among them) at commit 6a3b6db, as it had at commits 6ca2d25 and
+518196b. The late change's configuration has not been run with
 `--release`. The table gives the frozen top beside the late change's top.
 
 | Target | Frozen top (r35f) | ECO |
