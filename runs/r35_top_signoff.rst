@@ -293,3 +293,15 @@ alone. ``make -k checks`` then passed in full: scan shift of every chain
 of both levels, flat timing in both modes at every corner (hold into the
 tiles +0.026 ns at ff in func), the port registers against the top's mean
 at every corner, and the summed drop (2.005% on VDD, 1.984% on VSS).
+
+Release bars again
+------------------
+
+``signoff run --release`` on the tile and on r35f's top (build folder of
+r35f, which the clean run equals) at commit 6a3b6db, 4 threads each, with
+their own output folders:
+
+.. code-block:: text
+
+   SIGNOFF PASS rsu_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS rsu_top: 31 passed; not applicable: frozen, rebuilt, faults
