@@ -118,14 +118,16 @@ ci:
 	scripts/ci/run_ci.sh
 
 # Sign-off of both levels and the late change from a clean checkout, then
-# the own checks on the signed layouts. Every step runs, and any failure
-# fails the target.
+# the own checks on the signed layouts. The frozen top and the late
+# change's top are built side by side once the tile is, each with
+# NUM_THREADS threads. Every step runs, and any failure fails the target.
 .PHONY: signoff
-signoff: finish
+signoff:
 	status=0; \
+	$(MAKE) -k -j2 finish eco || status=1; \
 	$(SIGNOFF) signoff/rsu_tile.toml || status=1; \
 	$(SIGNOFF) signoff/rsu_top.toml || status=1; \
-	{ $(MAKE) eco && $(SIGNOFF) signoff/rsu_top_eco.toml; } || status=1; \
+	$(SIGNOFF) signoff/rsu_top_eco.toml || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
 	exit $$status

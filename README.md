@@ -185,7 +185,7 @@ simulation, and ends with a line `N passed, N failed`.
 | `make handoff` | hand-off views of the tile, the top and the ECO top in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC, tile port budgets) |
 | `make eco` | the late change's top: patches a copy of the sources with `eco/`, synthesizes it and lays it out anew from the frozen floorplan with the top's own stages (`build/rsu_top_eco/`) |
 | `make eco-edit` | the late change as an edit of the frozen top's routed database (`build/rsu_top_eco/6_eco.odb`); its detailed routing does not converge |
-| `make signoff` | every level and the ECO from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make signoff` | from a clean checkout: the tile, then the frozen top and the late change's top side by side (two jobs of NUM_THREADS threads), to GDS; then the sign-off command on all three and the own checks on both tops |
 | `make checks`, `make checks-eco` | own checks on the top or on the late change's top: scan shift, flat timing, port-register skew, IR sum; for the late change's top also its macros against the frozen top's places (`make macro-places`) |
 | `make xcheck`, `make checker-codes`, `make checker-codes-idle` | four-state control outputs after reset; code inputs of every checker cell over the workload, and over its first 20 cycles out of reset |
 | `make checks-fault`, `make checker-codes-idle-fault`, `make assertions-fault` | each own check run once on a broken input, where it must fail |
