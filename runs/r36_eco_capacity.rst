@@ -175,3 +175,44 @@ top prints the same commands before and after the change to
 
 ``make eco`` rebuilt the patched netlist and its floorplan and power
 grid byte for byte equal to p1's (sha256), and went on from there.
+
+The late change's top, first build
+----------------------------------
+
+``make eco NUM_THREADS=8`` at commit 903878d, in r35f's build folder with
+the tile's and the frozen top's files held (``make -o``). Its synthesis,
+floorplan, power grid, placement and clock tree equal p1's byte for byte.
+The route stage's figures, against the frozen top's (r35):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen top (r35)
+     - Late change's top
+   * - Overflow, last full global route
+     - 0
+     - 0
+   * - Setup at ss after the global part's repairs (estimated)
+     - +0.438 ns
+     - -0.467 ns (-1.450 ns total), from the token state's source
+       register to the east data register through the new turn logic
+   * - Violations after detailed passes 1 to 4
+     - 16,801, 10,539, 10,451, 2,600
+     - 17,447, 11,903, 10,970, 3,844
+   * - Detailed routing
+     - 0 violations
+     - 0 violations after 4,064 s
+   * - Antenna rounds
+     - \-
+     - done after 10,101 s: the first round's reroute held 3 violations
+       through its stubborn-tile passes (up to 9 minutes each) before it
+       ended clean; a second round of 3 diodes ended clean
+   * - Repair stage, first session, before and after its repairs
+     - setup -0.750 ns, hold -0.922 ns, 105 slew pins
+     - setup -1.247 ns, hold -0.869 ns, 115 slew pins, 6 capacitance
+       pins; after: setup +0.050 ns and hold +0.031 ns estimated
+
+The repair stage was running when this record was written; its result,
+the final database and the sign-off of the late change's top are not in
+it.

@@ -131,8 +131,11 @@ Open:
   top's own stages, so the outline, pins, macros and supply entries are
   the frozen top's and placement, clock tree and routes are its own; its
   sign-off configuration keeps ports, pins, pin order and outline from
-  the frozen database. That build was running when this README was
-  written, and the late change's top is not signed off
+  the frozen database. Its first build (commit 903878d) routed
+  with no violation and was in the repair stage when this README was
+  written, after the route stage had read setup -1.247 ns at ss on the
+  routed database against the frozen top's -0.750 ns
+  (`runs/r36_eco_capacity.rst`); the late change's top is not signed off
 - release 1.0 has not been made (see below)
 - small margins on r35f: static drop 1.997% against 2% at the top, clk
   port registers 0.434 ns from their mean against 0.5 ns, hold +0.031 ns
