@@ -216,3 +216,7 @@ The route stage's figures, against the frozen top's (r35):
 The repair stage was running when this record was written; its result,
 the final database and the sign-off of the late change's top are not in
 it.
+
+``runs/rsu_top_eco_route_r36.png`` shows the late change's routed database
+after the route stage (``build/rsu_top_eco/5_route.odb``, written with
+``scripts/layout_picture/layout_picture.tcl``), before its repair stage.
