@@ -78,8 +78,13 @@ own checks pass on r35f (`make -k checks`: scan shift of every chain, flat
 timing in both modes at every corner, the tiles' port registers against
 the top's mean, the summed static drop). `signoff/pending` is empty. The
 RTL is frozen (specification, section RTL freeze). The figures of this
-README come from the runs named in its tables, recorded at commit 518196b
-and the commits after it, which change only documents and the header of the worst-path report's generator.
+README come from the runs named in its tables: the frozen top's from r35f
+(recorded at commit 518196b), which the clean run of commit cde84f2
+rebuilt byte for byte, and the release bars from commit 6a3b6db. Since
+commit cde84f2 the flow changed for the late change alone: commit 903878d
+defines the top's stages once for both tops (`make -n` prints the same
+commands for the frozen top as before) and lays the late change's top out
+anew, and later commits add its own checks.
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
