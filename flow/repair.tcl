@@ -143,8 +143,9 @@ proc move_off_macros {insts} {
 # face a channel between SRAMs whose rows stop below the SRAMs: in the late
 # change's second repair session, a buf_6 moved off an SRAM into such a
 # channel 121 um from the nearest row, and legalization failed within every
-# filler window (DPL-0036, run r37). Used only when legalization fails, so
-# that a layout that legalizes as it is stays as it was.
+# filler window (DPL-0036, run r37). Used when legalization fails, so that
+# a layout that legalizes as it is stays as it was, and before legalization
+# on a level that sets rowless_to_nearest_row.
 proc move_onto_rows {insts} {
   global block
   set rows {}
@@ -825,6 +826,15 @@ foreach inst [$block getInsts] {
 }
 set moved_off [move_off_macros [dict values $changed]]
 puts "repair: $moved_off new cells moved off macros"
+
+# A level may send the changed cells that have no row under them to the
+# nearest row before legalization, rather than where the legalizer finds
+# room: in r37's fix session repair_design put a wire repeater into the
+# channel between two SRAMs, where no row lies, and the legalizer took it
+# 188 um away, against about 100 um to the nearest row.
+if {[info exists rowless_to_nearest_row] && $rowless_to_nearest_row} {
+  puts "repair: [move_onto_rows [dict values $changed]] changed cells without a row under them moved to the nearest row"
+}
 foreach inst [move_off_tapless_rows] {
   dict set changed [$inst getName] $inst
   puts "repair: [$inst getName] moved off a row segment without a tap cell"

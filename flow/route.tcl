@@ -134,9 +134,18 @@ report_stage route 5_global_route
 detailed_route -output_drc $results/5_route_drc.rpt -save_guide_updates -verbose 1
 puts "route: detailed routing after [expr {[clock seconds] - $start}] s"
 
-# Repair the antenna breaks left on the routed nets, routing again each time
+# Keep the routed database before the antenna rounds, for a restart by
+# hand: each round costs a detailed route of its own
+write_db $results/5_route_detailed.odb
+
+# Repair the antenna breaks left on the routed nets, routing again each time.
+# A level may let the diodes' reroutes end congested, as the repair stage
+# always does: on the late change's top with its channel straps, the first
+# round's incremental route ended congested and the detailed router then
+# refused every guide (DRT-0352, record r37).
+set antenna_congestion [expr {[info exists route_antenna_allow_congestion] && $route_antenna_allow_congestion ? "-allow_congestion" : ""}]
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
-  repair_antennas $antenna_diode
+  repair_antennas $antenna_diode {*}$antenna_congestion
   if {[info exists legalize_diodes] && $legalize_diodes} {
     detailed_placement
   }

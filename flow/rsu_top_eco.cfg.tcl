@@ -28,3 +28,13 @@ set split_gap_search 1
 # thirds of it across the SRAM row.
 set sram_channel_straps 1
 set sram_channel_strap_margin 10
+
+# The straps take met4 in those channels, and the first antenna round of the
+# route stage then ended its incremental route congested, which the detailed
+# router refused (DRT-0352). Let those reroutes end congested, as the repair
+# stage's antenna rounds do.
+set route_antenna_allow_congestion 1
+
+# Send repair cells that land where no row lies to the nearest row before
+# legalization (a wire repeater of r37's fix session went 188 um)
+set rowless_to_nearest_row 1
