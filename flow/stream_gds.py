@@ -42,6 +42,10 @@ for cell in result.each_cell():
     elif cell.name != design and cell.parent_cells() == 0:
         print(f"gds: error: cell {cell.name} is not placed in {design}")
         errors += 1
-result.write(out_file)
+# Write zero for the library's and cells' dates, so that the same layout
+# streams to the same bytes on every run
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 print(f"gds: {out_file} written, {errors} errors")
 sys.exit(1 if errors else 0)
