@@ -201,6 +201,9 @@ proc move_onto_rows {insts} {
 # In the first session of r30 the split buffers in the merge column held
 # the detailed router at 79 violations for ten minutes a pass.
 set split_buffer sky130_fd_sc_hd__buf_8
+# A repeater moved farther than this, in um, off a macro or onto a row gets
+# at least the split buffer's strength
+set moved_buffer_distance 20
 set split_min_distance 100
 # Filler area in um2 that a split point needs within 15 um, about four
 # times a buf_8's
@@ -824,6 +827,10 @@ foreach inst [$block getInsts] {
     dict set changed $name $inst
   }
 }
+set put {}
+foreach inst [dict values $changed] {
+  dict set put [$inst getName] [$inst getLocation]
+}
 set moved_off [move_off_macros [dict values $changed]]
 puts "repair: $moved_off new cells moved off macros"
 
@@ -839,6 +846,37 @@ foreach inst [move_off_tapless_rows] {
   dict set changed [$inst getName] $inst
   puts "repair: [$inst getName] moved off a row segment without a tap cell"
 }
+
+# The resizer sizes a repeater for the point where it puts it. A buffer
+# that the moves above took far from that point drives the rest of its wire
+# from there, so give it the split buffer's strength when it is weaker. In
+# the late change's build r38, the fix session's wire18210, a clkbuf_1 put
+# over u_pkt_buffer3, went to the SRAM's south edge and drove 222 fF to a
+# load by its north edge: 4.1 ns of slew and -0.666 ns of setup at ss.
+set strengthened 0
+foreach inst [dict values $changed] {
+  set name [$inst getName]
+  if {![dict exists $put $name]} {
+    continue
+  }
+  lassign [dict get $put $name] x0 y0
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
+  if {!$on_clock && $distance > $moved_buffer_distance &&
+      [regexp {^sky130_fd_sc_hd__(clk)?buf_([0-9]+)$} [[$inst getMaster] getName] -> clk drive] &&
+      $drive < [lindex [split $split_buffer _] end]} {
+    puts "repair: $name moved [format %.1f $distance] um from where the resizer put it, [[$inst getMaster] getName] replaced by $split_buffer"
+    replace_cell [$inst getName] $split_buffer
+    incr strengthened
+  }
+}
+puts "repair: $strengthened moved buffers given the split buffer's strength"
 
 # Legalize only the new and resized cells, in room cleared beside them.
 # Where a dense row leaves too little, clear a wider window and try again.
