@@ -112,9 +112,11 @@ build/$(1)/6_repair.odb: build/$(1)/6_repair.inputs build/$(1)/5_route_ss_100C_1
 	  ODB=build/$(1)/6_repair_slew2.odb SPEF=build/$(1)/6_repair_slew2_ss_100C_1v60.spef)
 	$$(call run_stage,$(1),repair,6_repair_fix,STAGE_ROLES=slow REPAIR_STEPS=fix STAGE_INPUT=6_repair_slew2 \
 	  STAGE_OUTPUT=6_repair_fix)
-	$$(call run_stage,$(1),extract,6_repair_fix_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
-	  ODB=build/$(1)/6_repair_fix.odb SPEF=build/$(1)/6_repair_fix_ff_n40C_1v95.spef)
-	$$(call run_stage,$(1),repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=6_repair_fix STAGE_OUTPUT=6_repair)
+	$$(if $$(filter rsu_top_eco,$(1)),$$(repair_wires))
+	$$(call run_stage,$(1),extract,$$(last_input)_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
+	  ODB=build/$(1)/$$(last_input).odb SPEF=build/$(1)/$$(last_input)_ff_n40C_1v95.spef)
+	$$(call run_stage,$(1),repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=$$(last_input) STAGE_OUTPUT=6_repair)
+build/$(1)/6_repair.odb: last_input = $(if $(filter rsu_top_eco,$(1)),6_repair_wires,6_repair_fix)
 
 # The top's final database comes from the repair on the routed database
 build/$(1)/final.inputs: build/$(1)/6_repair.odb
@@ -125,6 +127,16 @@ build/$(1)/final.gds: build/$(1)/final.def flow/stream_gds.py build/rsu_tile/fin
 	$$(call stream_gds,$(1),$$(KIT)/sky130_fd_sc_hd.tlef $$(KIT)/sky130_fd_sc_hd_merged.lef \
 	  $$(KIT)/$$(SRAM).lef build/rsu_tile/rsu_tile.lef,$$(CELL_GDS) $$(SRAM_VIEWS)/gds/$$(SRAM).gds build/rsu_tile/final.gds,rsu_top)
 endef
+# The late change's top splits the nets that the fix session leaves over
+# the slew or capacitance limit along their routed wires, at ss, before the
+# last fast session
+define repair_wires
+$(call run_stage,rsu_top_eco,extract,6_repair_fix_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+  ODB=build/rsu_top_eco/6_repair_fix.odb SPEF=build/rsu_top_eco/6_repair_fix_ss_100C_1v60.spef)
+$(call run_stage,rsu_top_eco,repair,6_repair_wires,STAGE_ROLES=slow REPAIR_STEPS=wires \
+  STAGE_INPUT=6_repair_fix STAGE_OUTPUT=6_repair_wires)
+endef
+
 define extract_corner
 build/$(1)/%_$(2).spef: build/$(1)/%.odb flow/extract.tcl flow/$(1).cfg.tcl
 	$$(call run_stage,$(1),extract,$$*_$(2)_extract,CORNER=$(2) ODB=$$< SPEF=$$@)

@@ -201,9 +201,6 @@ proc move_onto_rows {insts} {
 # In the first session of r30 the split buffers in the merge column held
 # the detailed router at 79 violations for ten minutes a pass.
 set split_buffer sky130_fd_sc_hd__buf_8
-# A repeater moved farther than this, in um, off a macro or onto a row gets
-# at least the split buffer's strength
-set moved_buffer_distance 20
 set split_min_distance 100
 # Filler area in um2 that a split point needs within 15 um, about four
 # times a buf_8's
@@ -464,6 +461,270 @@ proc split_slow_nets {{rings 0}} {
 }
 
 report_repair "before repair"
+
+# The nodes of a net's routed wire, as a dict from "x y" in DBU to a list
+# of {neighbour length} pairs. Vias join nodes of the same place.
+proc wire_graph {wire} {
+  set graph {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    set point [odb::dbWirePath_point_get $path]
+    set from [list [$point getX] [$point getY]]
+    dict lappend graph $from
+    while {[$paths getNextShape $shape]} {
+      set point [odb::dbWirePathShape_point_get $shape]
+      set to [list [$point getX] [$point getY]]
+      set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+      dict lappend graph $from [list $to $length]
+      dict lappend graph $to [list $from $length]
+      set from $to
+    }
+  }
+  return $graph
+}
+
+# Join the parts of a wire graph that meet only through a pin's metal, and
+# then, nearest first, any part that the wire leaves apart from the source
+proc join_wire_graph {graph source iterms} {
+  global dbu
+  set slack [expr {round(0.2 * $dbu)}]
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set inside {}
+    foreach node [dict keys $graph] {
+      lassign $node x y
+      if {$x >= [$box xMin] - $slack && $x <= [$box xMax] + $slack &&
+          $y >= [$box yMin] - $slack && $y <= [$box yMax] + $slack} {
+        lappend inside $node
+      }
+    }
+    foreach node [lrange $inside 1 end] {
+      dict lappend graph [lindex $inside 0] [list $node 0]
+      dict lappend graph $node [list [lindex $inside 0] 0]
+    }
+  }
+  while 1 {
+    set reached [dict create $source 1]
+    set stack [list $source]
+    while {[llength $stack] > 0} {
+      set node [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      foreach edge [dict get $graph $node] {
+        set next [lindex $edge 0]
+        if {![dict exists $reached $next]} {
+          dict set reached $next 1
+          lappend stack $next
+        }
+      }
+    }
+    if {[dict size $reached] == [dict size $graph]} {
+      return $graph
+    }
+    set best ""
+    foreach node [dict keys $graph] {
+      if {[dict exists $reached $node]} {
+        continue
+      }
+      foreach near [dict keys $reached] {
+        set distance [expr {abs([lindex $node 0] - [lindex $near 0]) + abs([lindex $node 1] - [lindex $near 1])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $node $near]
+        }
+      }
+    }
+    lassign $best distance node near
+    dict lappend graph $node [list $near $distance]
+    dict lappend graph $near [list $node $distance]
+  }
+}
+
+# The node of a graph nearest to a pin
+proc nearest_node {graph iterm} {
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  set best ""
+  foreach node [dict keys $graph] {
+    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $node]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Split each net over the slew or capacitance limit at a point on its
+# routed wire, not on the line from driver to loads. Nets from the channel
+# to the strip south of the SRAMs run through the gaps between SRAMs, and
+# a gap without free tracks sends them round: in the late change's build
+# r38 the fix session split such a net at its driver, on the straight line
+# across the gap, and the buffer then drove 1,800 um of wire round the next
+# gap (0.975 ns at its output, 1.29 ns at its loads at ss). A net over the
+# slew limit is split halfway along the wire to its farthest load, one over
+# the capacitance limit at its driver a fifth of the way, each into the
+# nearest gap of fillers with room for the split buffer.
+proc split_routed_nets {} {
+  global split_buffer dbu
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  set check ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> check]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set slash [string last / $name]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string range $name 0 $slash]][string range $name $slash+1 end]]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pin] != 1} {
+      puts "repair: $name over the $check limit not found"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    # A slew miss at a load outranks a capacitance miss at the driver
+    if {$check eq "slew" && [get_property $pin direction] eq "input"} {
+      dict set nets [$net getName] [list slew [get_nets -of_objects $pin]]
+    } elseif {![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] [list capacitance [get_nets -of_objects $pin]]
+    }
+  }
+
+  set ::split_gaps [filler_gaps]
+  set master [[ord::get_db] findMaster $split_buffer]
+  set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set split 0
+  dict for {name entry} $nets {
+    lassign $entry check sta_net
+    set net [[ord::get_db_block] findNet $name]
+    set sta_pin {}
+    foreach pin [get_pins -of_objects $sta_net] {
+      dict set sta_pin [sta::sta_to_db_pin $pin] $pin
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      puts "repair: $name over the $check limit left, no driver or no load"
+      continue
+    }
+
+    # Give a weaker buffer that drives it the split buffer's strength. In
+    # r38 a clkbuf_1 drove 670 um of wire up to the point of the split.
+    set driver_inst [$driver getInst]
+    if {[regexp {^sky130_fd_sc_hd__(clk)?buf_([0-9]+)$} [[$driver_inst getMaster] getName] -> clk drive] &&
+        $drive < [lindex [split $split_buffer _] end]} {
+      puts "repair: [$driver_inst getName] driving $name, [[$driver_inst getMaster] getName] replaced by $split_buffer"
+      replace_cell [$driver_inst getName] $split_buffer
+    }
+
+    # Measure the wire from the driver to each node, and note the way back
+    set graph [wire_graph [$net getWire]]
+    set load_node {}
+    set source [nearest_node $graph $driver]
+    set graph [join_wire_graph $graph $source [concat [list $driver] $loads]]
+    set reach [dict create $source 0]
+    set back [dict create $source ""]
+    set open [list $source]
+    while {[llength $open] > 0} {
+      set best 0
+      for {set index 1} {$index < [llength $open]} {incr index} {
+        if {[dict get $reach [lindex $open $index]] < [dict get $reach [lindex $open $best]]} {
+          set best $index
+        }
+      }
+      set node [lindex $open $best]
+      set open [lreplace $open $best $best]
+      foreach edge [dict get $graph $node] {
+        lassign $edge next length
+        set distance [expr {[dict get $reach $node] + $length}]
+        if {![dict exists $reach $next] || $distance < [dict get $reach $next]} {
+          if {![dict exists $reach $next]} {
+            lappend open $next
+          }
+          dict set reach $next $distance
+          dict set back $next $node
+        }
+      }
+    }
+
+    # Follow the wire to the farthest load
+    set far ""
+    foreach load $loads {
+      set node [nearest_node $graph $load]
+      dict set load_node $load $node
+      if {[dict exists $reach $node] && ($far eq "" || [dict get $reach $node] > [dict get $reach $far])} {
+        set far $node
+      }
+    }
+    # Leave a short net over the slew limit to the driver's sizing
+    set shortest [expr {$check eq "slew" ? 100 : 20}]
+    if {$far eq "" || [dict get $reach $far] < $shortest * $dbu} {
+      puts "repair: $name over the $check limit left, its wire is shorter than $shortest um"
+      continue
+    }
+    set length [dict get $reach $far]
+    set fractions [expr {$check eq "slew" ? {0.5 0.4 0.6 0.3 0.7} : {0.2 0.1 0.3}}]
+    set location ""
+    foreach fraction $fractions {
+      set target [expr {$fraction * $length}]
+      set node $far
+      while {[dict get $back $node] ne "" && [dict get $reach [dict get $back $node]] > $target} {
+        set node [dict get $back $node]
+      }
+      set above [dict get $back $node]
+      if {$above eq ""} {
+        set above $node
+      }
+      set span [expr {max(1, [dict get $reach $node] - [dict get $reach $above])}]
+      set part [expr {($target - [dict get $reach $above]) / double($span)}]
+      set point_x [expr {[lindex $above 0] + $part * ([lindex $node 0] - [lindex $above 0])}]
+      set point_y [expr {[lindex $above 1] + $part * ([lindex $node 1] - [lindex $above 1])}]
+      set location [free_gap_near $point_x $point_y [$master getWidth] [expr {2 * $site}] [expr {round(25 * $dbu)}]]
+      if {$location ne ""} {
+        break
+      }
+    }
+    if {$location eq ""} {
+      puts "repair: $name over the $check limit left, no gap of fillers for $split_buffer within 25 um of its wire"
+      continue
+    }
+
+    # Give the buffer every load beyond the split point
+    set pins {}
+    foreach load $loads {
+      set step [dict get $load_node $load]
+      while {$step ne "" && $step ne $node} {
+        set step [dict get $back $step]
+      }
+      if {$step eq $node} {
+        lappend pins [dict get $sta_pin $load]
+      }
+    }
+    lassign $location x y
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $split_buffer \
+      -location [list $x $y] -buffer_name wire_split_$split -net_name wire_split_net_$split
+    puts [format "repair: %s over the %s limit split at (%.0f, %.0f) um, %.0f of %.0f um along its wire, for %d loads" \
+      $name $check $x $y [expr {$target / $dbu}] [expr {$length / $dbu}] [llength $pins]]
+    incr split
+  }
+  return $split
+}
 
 # Remove each row segment without a tap cell, with the fillers on it, and
 # move each other cell on it down to the nearest row whose segment there
@@ -789,6 +1050,8 @@ if {$repair_steps eq "slew"} {
   puts "repair: [delay_early_port_registers 0.35 1] port registers given a clock delay"
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
   puts "repair: [split_slow_nets 5] nets split for slew"
+} elseif {$repair_steps eq "wires"} {
+  puts "repair: [split_routed_nets] nets split along their wires"
 } elseif {$stage_roles eq "slow"} {
   pull_in_late_port_registers 0.4
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
@@ -827,10 +1090,6 @@ foreach inst [$block getInsts] {
     dict set changed $name $inst
   }
 }
-set put {}
-foreach inst [dict values $changed] {
-  dict set put [$inst getName] [$inst getLocation]
-}
 set moved_off [move_off_macros [dict values $changed]]
 puts "repair: $moved_off new cells moved off macros"
 
@@ -846,37 +1105,6 @@ foreach inst [move_off_tapless_rows] {
   dict set changed [$inst getName] $inst
   puts "repair: [$inst getName] moved off a row segment without a tap cell"
 }
-
-# The resizer sizes a repeater for the point where it puts it. A buffer
-# that the moves above took far from that point drives the rest of its wire
-# from there, so give it the split buffer's strength when it is weaker. In
-# the late change's build r38, the fix session's wire18210, a clkbuf_1 put
-# over u_pkt_buffer3, went to the SRAM's south edge and drove 222 fF to a
-# load by its north edge: 4.1 ns of slew and -0.666 ns of setup at ss.
-set strengthened 0
-foreach inst [dict values $changed] {
-  set name [$inst getName]
-  if {![dict exists $put $name]} {
-    continue
-  }
-  lassign [dict get $put $name] x0 y0
-  lassign [$inst getLocation] x y
-  set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-  set on_clock 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set on_clock 1
-    }
-  }
-  if {!$on_clock && $distance > $moved_buffer_distance &&
-      [regexp {^sky130_fd_sc_hd__(clk)?buf_([0-9]+)$} [[$inst getMaster] getName] -> clk drive] &&
-      $drive < [lindex [split $split_buffer _] end]} {
-    puts "repair: $name moved [format %.1f $distance] um from where the resizer put it, [[$inst getMaster] getName] replaced by $split_buffer"
-    replace_cell [$inst getName] $split_buffer
-    incr strengthened
-  }
-}
-puts "repair: $strengthened moved buffers given the split buffer's strength"
 
 # Legalize only the new and resized cells, in room cleared beside them.
 # Where a dense row leaves too little, clear a wider window and try again.
