@@ -118,12 +118,20 @@ build/$(1)/6_repair.odb: build/$(1)/6_repair.inputs build/$(1)/5_route_ss_100C_1
 	$$(call run_stage,$(1),repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=$$(last_input) STAGE_OUTPUT=6_repair)
 build/$(1)/6_repair.odb: last_input = $(if $(filter rsu_top_eco,$(1)),6_repair_wires,6_repair_fix)
 
+# Extraction and streaming rerun on content too, as the stages do. On
+# dates alone a new checkout made every parasitics file again, and with it
+# the repair stage that reads the routed database's.
+build/$(1)/extract.inputs: SETTINGS = $$(OPENROAD_VERSION)
+build/$(1)/extract.inputs: flow/extract.tcl flow/$(1).cfg.tcl
+build/$(1)/gds.inputs: SETTINGS = gds
+build/$(1)/gds.inputs: flow/stream_gds.py
+
 # The top's final database comes from the repair on the routed database
 build/$(1)/final.inputs: build/$(1)/6_repair.odb
 build/$(1)/final.odb build/$(1)/final.def &: build/$(1)/final.inputs
 	$$(call run_stage,$(1),finish,final,STAGE_INPUT=6_repair)
 
-build/$(1)/final.gds: build/$(1)/final.def flow/stream_gds.py build/rsu_tile/final.gds
+build/$(1)/final.gds: build/$(1)/final.def build/$(1)/gds.inputs build/rsu_tile/final.gds
 	$$(call stream_gds,$(1),$$(KIT)/sky130_fd_sc_hd.tlef $$(KIT)/sky130_fd_sc_hd_merged.lef \
 	  $$(KIT)/$$(SRAM).lef build/rsu_tile/rsu_tile.lef,$$(CELL_GDS) $$(SRAM_VIEWS)/gds/$$(SRAM).gds build/rsu_tile/final.gds,rsu_top)
 endef
@@ -138,7 +146,7 @@ $(call run_stage,rsu_top_eco,repair,6_repair_wires,STAGE_ROLES=slow REPAIR_STEPS
 endef
 
 define extract_corner
-build/$(1)/%_$(2).spef: build/$(1)/%.odb flow/extract.tcl flow/$(1).cfg.tcl
+build/$(1)/%_$(2).spef: build/$(1)/%.odb build/$(1)/extract.inputs
 	$$(call run_stage,$(1),extract,$$*_$(2)_extract,CORNER=$(2) ODB=$$< SPEF=$$@)
 endef
 $(foreach level,$(TOP_LEVELS),$(eval $(call top_level,$(level))))
@@ -173,7 +181,9 @@ stream_gds = $(KLAYOUT) -r flow/stream_gds.py -rd design=$(or $(4),$(1)) -rd def
   -rd lef_files="$(2)" -rd gds_files="$(3)" -rd tech_file=$(PLATFORM)/sky130hd.lyt -rd out_file=$@ \
   > build/$(1)/final_gds.log 2>&1 || { tail -20 build/$(1)/final_gds.log; exit 1; }; \
   grep -E '^gds: ' build/$(1)/final_gds.log | tail -3
-build/rsu_tile/final.gds: build/rsu_tile/final.def flow/stream_gds.py
+build/rsu_tile/gds.inputs: SETTINGS = gds
+build/rsu_tile/gds.inputs: flow/stream_gds.py
+build/rsu_tile/final.gds: build/rsu_tile/final.def build/rsu_tile/gds.inputs
 	$(call stream_gds,rsu_tile,$(KIT)/sky130_fd_sc_hd.tlef $(KIT)/sky130_fd_sc_hd_merged.lef,$(CELL_GDS))
 
 # Tile views for the top, one session for each corner
