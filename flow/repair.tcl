@@ -13,7 +13,7 @@ source flow/common.tcl
 if {[info exists ::env(REPAIR_MODE)] && $::env(REPAIR_MODE) eq "shift"} {
   set flow_sdc $sdc_shift
 }
-set_thread_count $threads
+set_thread_count $repair_threads
 set ::clock_tree_built 1
 set stage_input $::env(STAGE_INPUT)
 set stage_output $::env(STAGE_OUTPUT)
