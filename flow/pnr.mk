@@ -116,7 +116,7 @@ build/$(1)/6_repair.odb: build/$(1)/6_repair.inputs build/$(1)/5_route_ss_100C_1
 	$$(call run_stage,$(1),extract,$$(last_input)_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
 	  ODB=build/$(1)/$$(last_input).odb SPEF=build/$(1)/$$(last_input)_ff_n40C_1v95.spef)
 	$$(call run_stage,$(1),repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=$$(last_input) STAGE_OUTPUT=6_repair)
-build/$(1)/6_repair.odb: last_input = $(if $(filter rsu_top_eco,$(1)),6_repair_wires,6_repair_fix)
+build/$(1)/6_repair.odb: last_input = $(if $(filter rsu_top_eco,$(1)),6_repair_wires2,6_repair_fix)
 
 # Extraction and streaming rerun on content too, as the stages do. On
 # dates alone a new checkout made every parasitics file again, and with it
@@ -137,12 +137,17 @@ build/$(1)/final.gds: build/$(1)/final.def build/$(1)/gds.inputs build/rsu_tile/
 endef
 # The late change's top splits the nets that the fix session leaves over
 # the slew or capacitance limit along their routed wires, at ss, before the
-# last fast session
+# last fast session. A second such session takes the neighbours that the
+# first one's routing pushes over (r39: one SRAM output).
 define repair_wires
 $(call run_stage,rsu_top_eco,extract,6_repair_fix_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
   ODB=build/rsu_top_eco/6_repair_fix.odb SPEF=build/rsu_top_eco/6_repair_fix_ss_100C_1v60.spef)
 $(call run_stage,rsu_top_eco,repair,6_repair_wires,STAGE_ROLES=slow REPAIR_STEPS=wires \
   STAGE_INPUT=6_repair_fix STAGE_OUTPUT=6_repair_wires)
+$(call run_stage,rsu_top_eco,extract,6_repair_wires_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+  ODB=build/rsu_top_eco/6_repair_wires.odb SPEF=build/rsu_top_eco/6_repair_wires_ss_100C_1v60.spef)
+$(call run_stage,rsu_top_eco,repair,6_repair_wires2,STAGE_ROLES=slow REPAIR_STEPS=wires \
+  STAGE_INPUT=6_repair_wires STAGE_OUTPUT=6_repair_wires2)
 endef
 
 define extract_corner

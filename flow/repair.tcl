@@ -560,10 +560,11 @@ proc nearest_node {graph iterm} {
 # a gap without free tracks sends them round: in the late change's build
 # r38 the fix session split such a net at its driver, on the straight line
 # across the gap, and the buffer then drove 1,800 um of wire round the next
-# gap (0.975 ns at its output, 1.29 ns at its loads at ss). A net over the
-# slew limit is split halfway along the wire to its farthest load, one over
-# the capacitance limit at its driver a fifth of the way, each into the
-# nearest gap of fillers with room for the split buffer.
+# gap (0.975 ns at its output, 1.29 ns at its loads at ss). Each net is
+# split halfway along the wire to its farthest load, or as near to halfway
+# as a gap of fillers has room for the split buffer. Not near the driver:
+# in r39 a buffer a fifth of the way from an SRAM output lay under the next
+# output pin, whose rerouted wire then went over the limit in its turn.
 proc split_routed_nets {} {
   global split_buffer dbu
   sta::redirect_string_begin
@@ -679,9 +680,8 @@ proc split_routed_nets {} {
       continue
     }
     set length [dict get $reach $far]
-    set fractions [expr {$check eq "slew" ? {0.5 0.4 0.6 0.3 0.7} : {0.2 0.1 0.3}}]
     set location ""
-    foreach fraction $fractions {
+    foreach fraction {0.5 0.4 0.6 0.3 0.7} {
       set target [expr {$fraction * $length}]
       set node $far
       while {[dict get $back $node] ne "" && [dict get $reach [dict get $back $node]] > $target} {
