@@ -117,6 +117,8 @@ build/$(1)/6_repair.odb: build/$(1)/6_repair.inputs build/$(1)/5_route_ss_100C_1
 	  ODB=build/$(1)/$$(last_input).odb SPEF=build/$(1)/$$(last_input)_ff_n40C_1v95.spef)
 	$$(call run_stage,$(1),repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=$$(last_input) STAGE_OUTPUT=6_repair)
 build/$(1)/6_repair.odb: last_input = $(if $(filter rsu_top_eco,$(1)),6_repair_wires2,6_repair_fix)
+# Pin each top's repair threads to those of its signed-off build (r35f, r38)
+build/$(1)/6_repair.odb: export REPAIR_THREADS = $(if $(filter rsu_top_eco,$(1)),8,6)
 
 # Extraction and streaming rerun on content too, as the stages do. On
 # dates alone a new checkout made every parasitics file again, and with it

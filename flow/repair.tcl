@@ -13,7 +13,9 @@ source flow/common.tcl
 if {[info exists ::env(REPAIR_MODE)] && $::env(REPAIR_MODE) eq "shift"} {
   set flow_sdc $sdc_shift
 }
-set_thread_count $repair_threads
+# Take the thread count that make fixes for each top's repair, because the
+# detailed router's result follows it
+set_thread_count [expr {[info exists ::env(REPAIR_THREADS)] ? $::env(REPAIR_THREADS) : $threads}]
 set ::clock_tree_built 1
 set stage_input $::env(STAGE_INPUT)
 set stage_output $::env(STAGE_OUTPUT)

@@ -201,9 +201,7 @@ set supply_pin_layer met5
 
 # Repair on the routed database
 # Its timing agrees with sign-off's to the picosecond, so the margins only
-# cover the wires of rerouted nets. Its detailed routing follows the thread
-# count, so the count is fixed here, as for the other stages.
-set repair_threads 6
+# cover the wires of rerouted nets.
 set routed_slew_margin 10
 set routed_cap_margin 10
 set routed_setup_margin 0.03

@@ -38,6 +38,3 @@ set route_antenna_allow_congestion 1
 # Send repair cells that land where no row lies to the nearest row before
 # legalization (a wire repeater of r37's fix session went 188 um)
 set rowless_to_nearest_row 1
-
-# The late change's top was repaired with 8 threads (r38 on)
-set repair_threads 8

@@ -642,3 +642,16 @@ beside this file give the cause and the fix.
      - 0
      - 182,519
      - r37_eco_signoff
+   * - r38
+     - top, late change
+     - ``make eco NUM_THREADS=8`` at commit 5604d05 with the channel
+       straps; sign-off: SIGNOFF FAIL on slack and electrical, all from
+       repair-stage repeaters and one split buffer (``ir`` passes,
+       1.817%)
+     - -0.666
+     - -2.186
+     - +0.031
+     - 0
+     - 0
+     - 180,970
+     - r38_eco_straps

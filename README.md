@@ -224,13 +224,13 @@ simulation, and ends with a line `N passed, N failed`.
 |---|---|
 | `make synth` | synthesis of both levels (`build/<level>/synth.v`) |
 | `make place`, `make cts`, `make route`, `make finish` | layout stages, each from the previous stage's database |
-| `make repair` | incremental repair of the routed top on its extracted parasitics: slew, setup and hold at ss twice, hold at ff in the func and the shift mode, slew alone at ss twice, then a fix session for port registers far from their mean and slow nets left unsplit, and hold at ff again, rerouting only the changed nets |
+| `make repair` | incremental repair of the routed top on its extracted parasitics: slew, setup and hold at ss twice, hold at ff in the func and the shift mode, slew alone at ss twice, then a fix session for port registers far from their mean and slow nets left unsplit, on the late change's top a wires session that splits each net still over the slew or capacitance limit at a point on its routed wire, and hold at ff again, rerouting only the changed nets |
 | `make timing-STAGE` | the routed top's timing (for example `timing-final`) in every mode and corner, one session each, as sign-off times it |
 | `make views` | the tile's LEF and Liberty for the top |
 | `make handoff` | hand-off views of the tile, the top and the ECO top in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC, tile port budgets) |
 | `make eco` | the late change's top: patches a copy of the sources with `eco/`, synthesizes it and lays it out anew from the frozen floorplan with the top's own stages (`build/rsu_top_eco/`) |
 | `make eco-edit` | the late change as an edit of the frozen top's routed database (`build/rsu_top_eco/6_eco.odb`); its detailed routing does not converge |
-| `make signoff` | from a clean checkout: the tile, then the frozen top and the late change's top side by side (two jobs of NUM_THREADS threads), to GDS; then the sign-off command on all three and the own checks on both tops |
+| `make signoff` | from a clean checkout: the tile, then the frozen top and the late change's top side by side, to GDS; then the sign-off command on all three and the own checks on both tops. The layout stages use fixed thread counts (6, and 8 for the late change's repair stage), so that they repeat exactly; NUM_THREADS sets extraction, timing and sign-off |
 | `make checks`, `make checks-eco` | own checks on the top or on the late change's top: scan shift, flat timing, port-register skew, IR sum; for the late change's top also its macros against the frozen top's places (`make macro-places`) |
 | `make xcheck`, `make checker-codes`, `make checker-codes-idle` | four-state control outputs after reset; code inputs of every checker cell over the workload, and over its first 20 cycles out of reset |
 | `make checks-fault`, `make checker-codes-idle-fault`, `make assertions-fault` | each own check run once on a broken input, where it must fail |
