@@ -556,6 +556,66 @@ proc nearest_node {graph iterm} {
   return [lindex $best 1]
 }
 
+# The macro output pins whose nets load them beyond the max_capacitance of
+# their bus or pin in the macros' Liberty views at this corner, as a dict
+# from net name to pin
+proc macro_outputs_over_limit {} {
+  global macro_libs corner
+  set limits {}
+  foreach lib $macro_libs($corner) {
+    set channel [open $lib]
+    set cell ""
+    set port ""
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+        set port ""
+      } elseif {[regexp {^\s*(bus|pin)\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> kind port]} {
+      } elseif {$port ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+        dict set limits $cell/$port $limit
+      }
+    }
+    close $channel
+  }
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set port [[$iterm getMTerm] getName]
+      set key [$master getName]/$port
+      if {![dict exists $limits $key]} {
+        set key [$master getName]/[regsub {\[[0-9]+\]$} $port ""]
+      }
+      if {![dict exists $limits $key]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/$port]
+      if {[llength $pin] != 1} {
+        puts "repair: [$inst getName]/$port not found"
+        continue
+      }
+      sta::redirect_string_begin
+      report_net -digits 6 [get_full_name [get_nets -of_objects $pin]]
+      set text [sta::redirect_string_end]
+      if {[regexp {Total capacitance:\s*[0-9.eE+-]+-([0-9.eE+-]+)} $text -> load] ||
+          [regexp {Total capacitance:\s*([0-9.eE+-]+)} $text -> load]} {
+        if {$load > [dict get $limits $key]} {
+          puts [format "repair: %s/%s drives %.2f fF, over its Liberty limit of %.2f fF" \
+            [$inst getName] $port [expr {$load * 1000}] [expr {[dict get $limits $key] * 1000}]]
+          dict set over [$net getName] $pin
+        }
+      }
+    }
+  }
+  return $over
+}
+
 # Split each net over the slew or capacitance limit at a point on its
 # routed wire, not on the line from driver to loads. Nets from the channel
 # to the strip south of the SRAMs run through the gaps between SRAMs, and
@@ -599,6 +659,16 @@ proc split_routed_nets {} {
       dict set nets [$net getName] [list slew [get_nets -of_objects $pin]]
     } elseif {![dict exists $nets [$net getName]]} {
       dict set nets [$net getName] [list capacitance [get_nets -of_objects $pin]]
+    }
+  }
+
+  # Add each macro output over the capacitance limit of its Liberty bus.
+  # OpenSTA checks no limit that a bus gives its bits, so the repair's own
+  # checks passed an SRAM output at 28.04 fF where sign-off, against the
+  # bus's 27.56 fF, failed it (r40).
+  dict for {net_name pin} [macro_outputs_over_limit] {
+    if {![dict exists $nets $net_name]} {
+      dict set nets $net_name [list capacitance [get_nets -of_objects $pin]]
     }
   }
 
