@@ -17,8 +17,9 @@ layout. The top is signed off in r35f (SIGNOFF PASS at commit e3ea773,
 record in ``runs/r35_top_signoff.rst``); its layout is what the flow of
 that commit builds, with some stages run by hand with their recipes'
 commands, and the clean ``make signoff`` of commit cde84f2 rebuilt it
-byte for byte and signed it off again. The late change's top has a
-record of its own (``runs/r37_eco_signoff.rst``). What stays
+byte for byte and signed it off again. The late change's top has
+records of its own (``runs/r37_eco_signoff.rst``, ``runs/r38_eco_straps.rst``
+and ``runs/r39_eco_wires.rst``, which holds r40). What stays
 open is listed at the end. Every figure that involves an SRAM rests on the
 SRAM's typical-only model and is an estimate (see `SRAM model`_).
 
@@ -500,10 +501,13 @@ cycles. The change is delivered as a database of its own top
 (``build/rsu_top_eco/final.odb`` with its GDS and netlist), laid out by the
 top's own stages from the frozen floorplan (``make eco``), and its views are
 built into ``build/handoff/rsu_top_eco/`` like the frozen top's. The
-floorplan and power grid scripts are the frozen top's, so the outline, the
-macros, the pins and the supply entries are the same, and the abstract and
-the abutment above hold for both. Placement, clock tree, routes, timing
-models, parasitics and budgets differ.
+floorplan script is the frozen top's, so the outline, the macros, the pins
+and the supply entries are the same, and the abstract and the abutment
+above hold for both. The power grid adds 17 met4 supply straps in the
+channels between the SRAMs, 10 um clear of each SRAM, which bring the
+static drop from 2.019% (r37, the frozen top's grid) to 1.817% on VDD
+(r38 to r40). Placement, clock tree, routes, timing models, parasitics and
+budgets differ.
 
 SRAM model
 ==========
@@ -532,21 +536,25 @@ Open misses
    The top passes sign-off in r35f; the entries below are what stays open
    for the unit as a whole.
 
-* The late change's top is not signed off. Its build in run r37
-  (``runs/r37_eco_signoff.rst``) fails two sign-off checks: the static
-  drop at the top is 2.019% on VDD against 2% (1.999% on VSS), since it
-  draws 133.14 mW against the frozen top's 131.74 mW on the same grid,
-  and 16 pins exceed 0.75 ns of slew at ss (worst 4.78 ns) with 2 pins
-  over their capacitance limit. Setup (+0.057 ns), hold (+0.033 ns), the
-  clk port registers (0.486 ns from their mean) and the bench goals pass.
-  Its hand-off views in ``build/handoff/rsu_top_eco/`` come from that
-  failing database. As an edit of the frozen routed database
+* The late change's top is not signed off. Its build in run r40
+  (``runs/r39_eco_wires.rst``) passes 29 sign-off checks, among them
+  setup (+0.047 ns at ss), hold (+0.031 ns), the static drop (1.817% on
+  VDD), the clk port registers (0.387 ns from their mean) and the bench
+  goals, and fails ``electrical`` on one pin: the SRAM output
+  ``u_pkt_buffer3/u_sram/u_macro/dout1[30]`` carries 28.04 fF at ss
+  against the 27.56 fF that its Liberty bus allows. The repair stage
+  at commit 68cf038 splits that net (run r41, not finished when these
+  notes were written). The own checks have not been run on r39 to r41,
+  and the hand-off views in ``build/handoff/rsu_top_eco/`` come from
+  r37's database. As an edit of the frozen routed database
   (``make eco-edit``) the late change does not route (run records r25,
   r27, r35 and r36), so ``make eco`` lays its top out anew from the
   frozen floorplan.
 * ``make signoff`` from a clean checkout has not finished after the last
   change. The clean run of commit cde84f2 rebuilt the tile and r35f's top
-  byte for byte and signed both off.
+  byte for byte and signed both off, and at commit a5289ed the frozen
+  top's rebuilt repair stage again gave r35f's final database byte for
+  byte, with SIGNOFF PASS.
 * Margins on r35f: the static drop at the top is 1.997% against 2% (2.005%
   with the tile's, against 3%), the clk port registers sit within 0.434 ns
   of their mean at ss against 0.5 ns, and hold is +0.031 ns at ff on the

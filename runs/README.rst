@@ -655,3 +655,27 @@ beside this file give the cause and the fix.
      - 0
      - 180,970
      - r38_eco_straps
+   * - r39
+     - top, late change
+     - ``make eco NUM_THREADS=8`` at commit a5289ed, repair stage with
+       the first wires session; sign-off: SIGNOFF FAIL on electrical,
+       one SRAM output at 28.06 fF (limit 27.56)
+     - +0.047
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 181,020
+     - r39_eco_wires
+   * - r40
+     - top, late change
+     - ``make eco NUM_THREADS=8`` at commit 5bcd227, two wires sessions;
+       sign-off: SIGNOFF FAIL on electrical, the same SRAM output at
+       28.04 fF, which OpenSTA in the flow does not check
+     - +0.047
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 181,020
+     - r39_eco_wires

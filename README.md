@@ -72,28 +72,37 @@ diodes.
 
 ## Status
 
-Both levels are signed off: the tile with SIGNOFF PASS in r16a (and
-`--release`), the top with SIGNOFF PASS in r35f at commit e3ea773, and the
-own checks pass on r35f (`make -k checks`: scan shift of every chain, flat
-timing in both modes at every corner, the tiles' port registers against
-the top's mean, the summed static drop). `signoff/pending` is empty. The
-RTL is frozen (specification, section RTL freeze). The figures of this
-README come from the runs named in its tables: the frozen top's from r35f
-(recorded at commit 518196b), which the clean run of commit cde84f2
-rebuilt byte for byte, and the release bars from commit 6a3b6db. Since
-commit cde84f2 the flow changed for the late change alone: commit 903878d
-defines the top's stages once for both tops (`make -n` prints the same
-commands for the frozen top as before) and lays the late change's top out
-anew, and later commits add its own checks. Commit e0ee59b makes the route
-stage name a congestion report at every global route (OpenROAD's router
-had written a report through a freed file name over a flow script) and
-makes `make signoff` fail when the build changes the checkout; commit
-ae40c5d gives the repair stage a fallback for cells that legalization
-cannot place because no row lies under them. Neither changes a database
-that legalizes and routes as before: the clean run in Release 1.0 rebuilt the
-tile and the frozen top's stages up to global route byte for byte equal to
-r35f's with both. The late change's figures come from run r37
-(`runs/r37_eco_signoff.rst`).
+The tile is signed off with SIGNOFF PASS in r16a (and `--release`), the
+frozen top with SIGNOFF PASS in r35f at commit e3ea773, and the own checks
+pass on r35f (`make -k checks`: scan shift of every chain, flat timing in
+both modes at every corner, the tiles' port registers against the top's
+mean, the summed static drop). At commit a5289ed the tile and the frozen
+top were built again by make in the release clone's build (the repair
+stage and the finish ran again, since the repair stage's script had
+changed): the frozen top's final database equals r35f's byte for byte, and
+sign-off gave SIGNOFF PASS for both with r35f's figures
+(`runs/r39_eco_wires.rst`). The late change's top is not yet signed off:
+r40 (commit 5bcd227) passes 29 sign-off checks, among them slack (setup
++0.047 ns at ss, hold +0.031 ns) and ir (1.817% on VDD), and fails
+`electrical` on one SRAM output (28.04 fF against the Liberty limit of
+27.56 fF at ss), which the flow's OpenSTA sessions did not see; its repair
+stage runs again at commit 68cf038 to split that net (r41).
+`signoff/pending` is empty. The RTL is frozen (specification, section RTL
+freeze).
+
+The figures of this README come from the runs named in its tables: the
+frozen top's from r35f (recorded at commit 518196b), which the clean run of
+commit cde84f2 rebuilt byte for byte, the late change's from r40 at commit
+5bcd227 (`runs/r39_eco_wires.rst`), and the release bars from commit
+6a3b6db. Since commit cde84f2 the flow has changed for the late change
+only, each change gated to it: its own layout from the frozen floorplan
+(903878d), its split buffers in filler gaps (d9afa2e), 17 met4 supply straps
+in the channels between the SRAMs (6e0bd15), antenna rounds allowed to end
+congested and rowless repair cells sent to the nearest row (5604d05), and
+two wires sessions after the fix session (a5289ed, 9d97008, 68cf038). Other
+commits change no database: GDS written with zero dates (b4346a2), and
+extraction and streaming rerun on content instead of dates (a9e16b7),
+repair threads pinned by make (5bcd227).
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
@@ -103,18 +112,20 @@ Closed:
   and 20 of 20 at the top, coverage 99.3% of lines and 98.8% of branches
   (coverage runs in CI); the frozen design's upstream share in the
   workload is 236 permille
-- the tile routed to GDS and signed off: SIGNOFF PASS (r16a)
-- the top routed to GDS and signed off: SIGNOFF PASS (r35f), setup
-  +0.082 ns at ss, hold +0.031 ns at ff, no slew or capacitance pin over
-  the limits, clk port registers within 0.434 ns of their mean, static
-  drop 1.997%, power 131.74 mW (`runs/r35_top_signoff.rst`)
+- the tile routed to GDS and signed off: SIGNOFF PASS (r16a, and again at
+  commit a5289ed)
+- the frozen top routed to GDS and signed off: SIGNOFF PASS (r35f, and
+  again at commit a5289ed on a byte-equal rebuild), setup +0.082 ns at ss,
+  hold +0.031 ns at ff, no slew or capacitance pin over the limits, clk
+  port registers within 0.434 ns of their mean, static drop 1.997%, power
+  131.74 mW (`runs/r35_top_signoff.rst`)
 - own checks on r35f's final netlists: flat timing passes in both modes at
   every corner, the tiles' column registers sit within 0.5 ns of the top's
   mean at every corner, every scan chain of both levels shifts in order,
   the summed drop is 2.005% against 3%
-- the flow's timing of the routed top matches sign-off's (r12), and the
-  routed repair (`make repair`) reroutes only the nets that it changes
-  (r19, r24, r35)
+- the flow's timing of the routed top matches sign-off's (r12, and r39's
+  wires session read sign-off's setup to the picosecond), and the routed
+  repair (`make repair`) reroutes only the nets that it changes
 - hand-off views of the tile and of r35f's top (`make -j3
   handoff-as-built HANDOFF_VIEWS="rsu_tile rsu_top"`, commit 518196b):
   GDS, LEF, Liberty at three corners each written in a session of its
@@ -122,49 +133,30 @@ Closed:
   instances), SPEF per corner, SDC per mode and the tile's port budgets
 - a clean `make signoff` (commit cde84f2, 6 threads, an empty build
   folder) rebuilt the tile and the top byte for byte equal to r35f's
-  databases and netlists (GDS alike but for their date records), gave
-  SIGNOFF PASS for both and passed `make -k checks`; its late-change step
-  was that commit's edit of the frozen database, stopped on purpose
-  (`runs/r35_top_signoff.rst`, A clean build)
+  databases and netlists, gave SIGNOFF PASS for both and passed `make -k
+  checks`; its late-change step was that commit's edit of the frozen
+  database, stopped on purpose (`runs/r35_top_signoff.rst`, A clean build)
 - the late change: its review rows, RTL, bench and model as a patch in
   `eco/`; on the patched RTL the bench passes with upstream at 500 and the
   smallest tile at 125 permille, mutants and coverage pass
-- the late change's top built to GDS by `make eco` (r37: commit 903878d to
-  the route stage and the repair stage's first session, its other
-  sessions by hand with the recipe's commands at commit ae40c5d, finish
-  and GDS by make), with hand-off views built (`make
-  handoff-as-built HANDOFF_VIEWS=rsu_top_eco`); its own checks pass on
-  it (`make -k checks-eco` targets with the built files held: scan shift,
-  flat timing in both modes at every corner, port registers across the
-  levels, the summed drop 2.027% against 3%, macro places)
+- the late change's top built to GDS by `make eco` (r40: commit 5bcd227,
+  the stages up to the route stage from r38's build by their content
+  stamps, the repair stage and the finish by make); its repair stage's
+  wires sessions mended every slew and setup miss of r38
+  (`runs/r39_eco_wires.rst`)
 
 Open:
-- the late change's top is not signed off. r37's sign-off gives SIGNOFF
-  FAIL on two checks: `ir`, static drop 2.019% on VDD (1.999% on VSS)
-  against 2%, because the top draws 1.1% more power than the frozen top
-  (133.14 against 131.74 mW) on the frozen top's grid, which met the
-  limit by 0.003 points; and `electrical`, 16 pins over 0.75 ns at ss
-  (worst 4.78 ns, where legalization moved a split buffer of the repair
-  stage's fix session 249 um from its place) and 2 capacitance pins. The
-  other 28 checks pass: setup +0.057 ns, hold +0.033 ns, clk port
-  registers within 0.486 ns of their mean, bench goals met
-  (`runs/r37_eco_signoff.rst`). Two thirds of the drop arise across the
-  SRAM row, which current crosses only on the met4 straps of the channels
-  between the SRAMs. Commit 6e0bd15 adds 17 met4 supply straps in those
-  channels on the late change's top alone (the frozen top's grid stays
-  byte for byte as it was); that top's build with them routed globally
-  with no overflow but stopped in the route stage's first antenna round
-  (98 antenna violations, then `DRT-0352`), so it has no routed database
-  yet (`runs/r37_eco_signoff.rst`). Commit d9afa2e puts the repair
-  stage's split buffers into filler gaps wide enough for them on the late
-  change's top; a wire repeater that `repair_design` puts in a rowless
-  channel is still legalized far away (188 um in r37). As an edit of the frozen
-  routed database (`make eco-edit`) the late change does not route
-  (`runs/r36_eco_capacity.rst`), so `make eco` lays the late change's top
-  out anew from the frozen floorplan with the top's own stages
-- the repair stage routes slowly on the late change's top: its fast and
-  slew sessions spent 2,110 and 2,311 s, mostly in
-  stubborn-tile passes in the merge column (r37)
+- the late change's top is not signed off: r40 fails `electrical` on
+  `u_pkt_buffer3/u_sram/u_macro/dout1[30]` (28.04 fF at ss against the
+  bus's 27.56 fF), a pin that OpenSTA in the flow does not check against
+  a limit given to a Liberty bus; commit 68cf038 makes the wires sessions
+  check macro outputs against their Liberty bus, and r41 (its repair
+  stage at that commit) had not finished when this README was written
+- the own checks (scan shift, flat timing, port registers across the
+  levels, summed drop, macro places) were last run on the late change's
+  top in r38, where all passed but flat setup at ss on r38's slack miss;
+  they have not been run on r39 to r41. The late change's hand-off views
+  in `build/handoff/rsu_top_eco/` were last built from r37's database
 - release 1.0 has not been made (see below)
 - small margins on r35f: static drop 1.997% against 2% at the top, clk
   port registers 0.434 ns from their mean against 0.5 ns, hold +0.031 ns
@@ -173,6 +165,14 @@ Open:
   clock delay cell on two checker rail registers and by moving three
   registers one level up the tree (`runs/r35_top_signoff.rst`); before
   it, r35's repair stage left them up to 0.72 ns from the mean (r35a)
+- the repair stage on the late change's top splits slow nets by rules
+  read off its layout (split buffers in filler gaps, then along the routed
+  wire); its sessions before the wires sessions time new nets without
+  wires, so their slew estimate misses long detours, and the wires
+  sessions judge ss alone (`runs/r39_eco_wires.rst`)
+- the late change's top routes slowly: in r38 its route stage's detailed
+  routing took 2,547 s and the antenna rounds after it 4,791 s, and its
+  repair stage's first session 39 to 57 minutes
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
 verdict SIGNOFF PASS counts as signed off.
@@ -180,37 +180,32 @@ verdict SIGNOFF PASS counts as signed off.
 ## Release 1.0
 
 Release 1.0 has not been made, because the late change's top has not
-been signed off (r37: SIGNOFF FAIL on `ir` and `electrical`, see Status)
+been signed off (r40: SIGNOFF FAIL on `electrical`, one pin, see Status)
 and `make signoff` from a clean checkout has not finished after the last
-change. One such run started at commit e0ee59b in an empty build folder
-(6 threads); commit ae40c5d, which changes only the repair stage's
-script, was pulled into its checkout before either top reached that
-stage. When this README was written it had rebuilt the tile byte for byte
-equal to r16a's databases and both tops up to the route stage's global
-part equal to r35f's and r37's, and both tops were in the repair stage.
-Commits d9afa2e and 6e0bd15 came after it started: they change the repair
-stage's and the power grid's scripts (for the frozen top and the tile
-the grid stays byte for byte the same, and the repair stage runs the same
-steps) and the late change's settings, so that run's late-change top is
-that of r37's flow, and the run has to take them (its late change's top
-built again) before it can serve the release. `signoff run --release` gave SIGNOFF
-PASS on the tile (29 checks passed) and on r35f's top (31 checks passed,
-`record` among them) at commit 6a3b6db, as it had at commits 6ca2d25 and
-518196b. The late change's configuration has not been run with
-`--release`. The table gives the frozen top beside the late change's top.
+change. A fresh clone was started at commit 5bcd227 with an empty build
+folder (`make finish NUM_THREADS=6`, the tile and the frozen top), and
+moved to commit 68cf038, which changes the repair stage's script alone,
+while the frozen top was still in the route stage. It is to be completed
+by `make signoff` in the same folder, which then builds the late change's
+top and signs off all three; the stages that it finished stand by their
+content stamps. `signoff run --release` gave SIGNOFF PASS on the tile
+(29 checks passed) and on r35f's top (31 checks passed, `record` among
+them) at commit 6a3b6db, as it had at commits 6ca2d25 and 518196b. The
+late change's configuration has not been run with `--release`. The table
+gives the frozen top beside the late change's top.
 
-| Target | Frozen top (r35f) | Late change's top (r37) |
+| Target | Frozen top (r35f) | Late change's top (r40) |
 |---|---|---|
-| Setup at ss | +0.082 ns | +0.057 ns |
-| Hold, worst | +0.031 ns | +0.033 ns |
-| clk port registers from their mean at ss (at most 0.5 ns) | 0.434 ns | 0.486 ns |
-| Slew over 0.75 ns at ss | 0 pins | 16 pins, worst 4.78 ns (fails) |
-| Capacitance over the limit at ss | 0 pins | 2 pins (fails) |
-| Power | 131.74 mW | 133.14 mW |
-| Static drop, VDD (at most 2%) | 1.997% | 2.019% (fails) |
+| Setup at ss | +0.082 ns | +0.047 ns |
+| Hold, worst | +0.031 ns | +0.031 ns |
+| clk port registers from their mean at ss (at most 0.5 ns) | 0.434 ns | 0.387 ns |
+| Slew over 0.75 ns at ss | 0 pins | 0 pins |
+| Capacitance over the limit at ss | 0 pins | 1 pin, an SRAM output at 28.04 fF against 27.56 fF (fails) |
+| Power | 131.74 mW | 132.56 mW |
+| Static drop, VDD (at most 2%) | 1.997% | 1.817% |
 | Bench upstream share | 236 permille | 500 permille |
 | Bench smallest tile share | not measured | 125 permille (goal 125) |
-| Sign-off | SIGNOFF PASS (r35f) | SIGNOFF FAIL on ir and electrical (r37) |
+| Sign-off | SIGNOFF PASS (r35f) | SIGNOFF FAIL on electrical (r40) |
 
 ## Building and testing
 
