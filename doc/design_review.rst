@@ -162,9 +162,8 @@ its figure, and a case that no test covers yet says so in its row.
        ``signoff/rsu_top_eco.toml``. As an edit of the frozen routed
        database its layout does not route (run records r25, r27, r35 and
        r36); its top is laid out anew from the frozen floorplan
-       (``make eco``). Its builds pass the bench goals in sign-off; r40
-       passes every sign-off check but ``electrical`` (one SRAM output
-       over its capacitance limit), so it is not signed off.
+       (``make eco``). Its build r41 passes sign-off (SIGNOFF PASS), the
+       bench goals among its checks.
    * - S4
      - An AXI access was taken, and a core reset alone then reset the register
        block. The access was dropped, and the master waits for ever for a

@@ -19,7 +19,7 @@ that commit builds, with some stages run by hand with their recipes'
 commands, and the clean ``make signoff`` of commit cde84f2 rebuilt it
 byte for byte and signed it off again. The late change's top has
 records of its own (``runs/r37_eco_signoff.rst``, ``runs/r38_eco_straps.rst``
-and ``runs/r39_eco_wires.rst``, which holds r40). What stays
+and ``runs/r39_eco_wires.rst``, which holds r40 and r41, signed off). What stays
 open is listed at the end. Every figure that involves an SRAM rests on the
 SRAM's typical-only model and is an estimate (see `SRAM model`_).
 
@@ -533,23 +533,19 @@ Open misses
 
 .. note::
 
-   The top passes sign-off in r35f; the entries below are what stays open
-   for the unit as a whole.
+   The frozen top passes sign-off in r35f and the late change's top in
+   r41; the entries below are what stays open for the unit as a whole.
 
-* The late change's top is not signed off. Its build in run r40
-  (``runs/r39_eco_wires.rst``) passes 29 sign-off checks, among them
-  setup (+0.047 ns at ss), hold (+0.031 ns), the static drop (1.817% on
-  VDD), the clk port registers (0.387 ns from their mean) and the bench
-  goals, and fails ``electrical`` on one pin: the SRAM output
-  ``u_pkt_buffer3/u_sram/u_macro/dout1[30]`` carries 28.04 fF at ss
-  against the 27.56 fF that its Liberty bus allows. The repair stage
-  at commit 68cf038 splits that net (run r41, not finished when these
-  notes were written). The own checks have not been run on r39 to r41,
-  and the hand-off views in ``build/handoff/rsu_top_eco/`` come from
-  r37's database. As an edit of the frozen routed database
-  (``make eco-edit``) the late change does not route (run records r25,
-  r27, r35 and r36), so ``make eco`` lays its top out anew from the
-  frozen floorplan.
+* The late change's top passes sign-off in run r41 (SIGNOFF PASS at
+  commit 68cf038, ``runs/r39_eco_wires.rst``), and its own checks pass
+  there. Its margins: setup +0.047 ns at ss, hold +0.031 ns, the clk port
+  registers 0.387 ns from their mean against 0.5 ns, and the SRAM output
+  ``u_pkt_buffer3/u_sram/u_macro/dout1[30]`` at 26.27 fF against the
+  27.56 fF of its Liberty bus. Its hand-off views in
+  ``build/handoff/rsu_top_eco/`` are built from r41. As an edit of the
+  frozen routed database (``make eco-edit``) the late change does not
+  route (run records r25, r27, r35 and r36), so ``make eco`` lays its top
+  out anew from the frozen floorplan.
 * ``make signoff`` from a clean checkout has not finished after the last
   change. The clean run of commit cde84f2 rebuilt the tile and r35f's top
   byte for byte and signed both off, and at commit a5289ed the frozen

@@ -679,3 +679,15 @@ beside this file give the cause and the fix.
      - 0
      - 181,020
      - r39_eco_wires
+   * - r41
+     - top, late change
+     - ``make eco NUM_THREADS=8`` at commit 68cf038, wires sessions that
+       also check macro outputs against their Liberty bus; sign-off:
+       SIGNOFF PASS (30 checks), own checks pass
+     - +0.047
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 181,040
+     - r39_eco_wires

@@ -1,5 +1,5 @@
-r39 and r40: the late change's top, nets split along their routed wires
-=======================================================================
+r39 to r41: the late change's top, nets split along their routed wires
+======================================================================
 
 r38 (``runs/r38_eco_straps.rst``) failed sign-off on one setup path and
 on slew and capacitance, every miss on a net that the repair stage's fix
@@ -85,8 +85,26 @@ bits (it flagged ``dout1[29]`` at 28.75 fF in r38 for a reason not
 found). Fix (commit 68cf038): the wires sessions read each macro's
 Liberty view and add every macro output whose net exceeds its bus's or
 pin's ``max_capacitance``. On r40's final database that check found this
-pin alone and the session split it halfway along its 107 um wire. r41 is
-``make eco`` at that commit.
+pin alone and the session split it halfway along its 107 um wire.
+
+r41
+---
+
+``make eco NUM_THREADS=8`` at commit 68cf038: the repair stage and the
+finish again (90 minutes); the fix session's database again equals r38's.
+The first wires session found both SRAM outputs over the bus limit::
+
+    repair: u_pkt_buffer3/u_sram/u_macro/dout1[29] drives 28.75 fF, over its Liberty limit of 27.56 fF
+    repair: u_pkt_buffer3/u_sram/u_macro/dout1[30] drives 28.08 fF, over its Liberty limit of 27.56 fF
+    repair: 4 nets split along their wires
+
+and the second found nothing. ``signoff run --record``: SIGNOFF PASS,
+30 checks passed (``lock``, ``rebuilt``, ``faults`` and ``record`` not
+applicable in the build's worktree), the worst capacitance at ss now
+``dout1[30]`` at 26.27 fF. The own checks pass on it: scan shift of every
+chain, flat timing in both modes at every corner, the tiles' column
+registers -0.195 to +0.158 ns from the top's mean at ss, the summed drop
+1.825% on VDD, the macros in the frozen top's places.
 
 .. list-table::
    :header-rows: 1
@@ -95,11 +113,14 @@ pin alone and the session split it halfway along its 107 um wire. r41 is
      - r38
      - r39
      - r40
+     - r41
    * - Setup at ss
      - -0.666 ns
      - +0.047 ns
      - +0.047 ns
+     - +0.047 ns
    * - Hold
+     - +0.031 ns
      - +0.031 ns
      - +0.031 ns
      - +0.031 ns
@@ -107,15 +128,19 @@ pin alone and the session split it halfway along its 107 um wire. r41 is
      - 10
      - 0
      - 0
+     - 0
    * - Capacitance pins over the limit at ss
      - 2
      - 1
      - 1
+     - 0
    * - clk port registers from their mean at ss
      - not kept
      - 0.387 ns
      - 0.387 ns
+     - 0.387 ns
    * - Static drop, VDD
+     - 1.817%
      - 1.817%
      - 1.817%
      - 1.817%
@@ -123,10 +148,12 @@ pin alone and the session split it halfway along its 107 um wire. r41 is
      - 132.56 mW
      - 132.56 mW
      - 132.56 mW
+     - 132.56 mW
    * - Verdict
      - FAIL: slack, electrical
      - FAIL: electrical
      - FAIL: electrical
+     - SIGNOFF PASS
 
 The frozen top and the tile were built again at commit a5289ed in the
 release clone's build (repair stage and finish, 6 threads): the frozen
@@ -139,4 +166,4 @@ capacitance bind; the last fast session after it repairs hold at ff and
 is not followed by another slew check. Its split point needs a gap of
 fillers within 25 um of the wire, so a net whose wire runs only through
 gaps between SRAMs is left, with a line in the log.
-Layout picture of r40's final database: ``runs/rsu_top_eco_final_r40.png``.
+Layout pictures of the final databases: ``runs/rsu_top_eco_final_r40.png`` (r40) and ``runs/rsu_top_eco_final_r41.png`` (r41).

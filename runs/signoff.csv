@@ -45,15 +45,15 @@ rsu_top_eco,bench_upstream_permille,500
 rsu_top_eco,bench_window_end_ns,63025
 rsu_top_eco,bench_window_start_ns,13025
 rsu_top_eco,bench_workload_upstream_permille,500
-rsu_top_eco,cell_area_um2,180966
+rsu_top_eco,cell_area_um2,181037
 rsu_top_eco,core_area_um2,4.0426e+06
 rsu_top_eco,die_area_um2,4.1159e+06
 rsu_top_eco,excepted_endpoints,0
 rsu_top_eco,exceptions,2
-rsu_top_eco,hold_slack_ns,0.031235
+rsu_top_eco,hold_slack_ns,0.030776
 rsu_top_eco,period_ns,12.5
-rsu_top_eco,power_mw,132.557
-rsu_top_eco,setup_slack_ns,-0.666171
+rsu_top_eco,power_mw,132.559
+rsu_top_eco,setup_slack_ns,0.047194
 rsu_top_eco,synth_cells,7430
 rsu_top_eco,timed_endpoints,15984
-rsu_top_eco,wire_length_um,1.86476e+06
+rsu_top_eco,wire_length_um,1.86478e+06

@@ -81,19 +81,16 @@ top were built again by make in the release clone's build (the repair
 stage and the finish ran again, since the repair stage's script had
 changed): the frozen top's final database equals r35f's byte for byte, and
 sign-off gave SIGNOFF PASS for both with r35f's figures
-(`runs/r39_eco_wires.rst`). The late change's top is not yet signed off:
-r40 (commit 5bcd227) passes 29 sign-off checks, among them slack (setup
-+0.047 ns at ss, hold +0.031 ns) and ir (1.817% on VDD), and fails
-`electrical` on one SRAM output (28.04 fF against the Liberty limit of
-27.56 fF at ss), which the flow's OpenSTA sessions did not see; its repair
-stage runs again at commit 68cf038 to split that net (r41).
-`signoff/pending` is empty. The RTL is frozen (specification, section RTL
-freeze).
+(`runs/r39_eco_wires.rst`). The late change's top is signed off with
+SIGNOFF PASS in r41 at commit 68cf038 (30 checks passed, bench goals among
+them: upstream 500 and the smallest tile 125 permille; setup +0.047 ns at
+ss, hold +0.031 ns, static drop 1.817% on VDD). `signoff/pending` is
+empty. The RTL is frozen (specification, section RTL freeze).
 
 The figures of this README come from the runs named in its tables: the
 frozen top's from r35f (recorded at commit 518196b), which the clean run of
-commit cde84f2 rebuilt byte for byte, the late change's from r40 at commit
-5bcd227 (`runs/r39_eco_wires.rst`), and the release bars from commit
+commit cde84f2 rebuilt byte for byte, the late change's from r41 at commit
+68cf038 (`runs/r39_eco_wires.rst`), and the release bars from commit
 6a3b6db. Since commit cde84f2 the flow has changed for the late change
 only, each change gated to it: its own layout from the frozen floorplan
 (903878d), its split buffers in filler gaps (d9afa2e), 17 met4 supply straps
@@ -139,24 +136,22 @@ Closed:
 - the late change: its review rows, RTL, bench and model as a patch in
   `eco/`; on the patched RTL the bench passes with upstream at 500 and the
   smallest tile at 125 permille, mutants and coverage pass
-- the late change's top built to GDS by `make eco` (r40: commit 5bcd227,
-  the stages up to the route stage from r38's build by their content
-  stamps, the repair stage and the finish by make); its repair stage's
-  wires sessions mended every slew and setup miss of r38
-  (`runs/r39_eco_wires.rst`)
+- the late change's top built to GDS by `make eco` and signed off:
+  SIGNOFF PASS in r41 at commit 68cf038 (the stages up to the route stage
+  from r38's build by their content stamps, the repair stage and the
+  finish by make), setup +0.047 ns at ss, hold +0.031 ns, no slew or
+  capacitance pin over the limits, clk port registers within 0.387 ns of
+  their mean, static drop 1.817% on VDD, power 132.56 mW, upstream share
+  500 and smallest tile 125 permille (`runs/r39_eco_wires.rst`); its own
+  checks pass on it (`make -k checks-eco` targets with the built files
+  held: scan shift of every chain, flat timing in both modes at every
+  corner, the tiles' column registers within 0.195 ns of the top's mean
+  at ss, the summed drop 1.825% against 3%, macro places), and its
+  hand-off views built from it (`make -j2 handoff-as-built
+  HANDOFF_VIEWS=rsu_top_eco`: GDS, LEF, Liberty at three corners, netlists
+  including the flat one, SPEF per corner, SDC per mode, tile budgets)
 
 Open:
-- the late change's top is not signed off: r40 fails `electrical` on
-  `u_pkt_buffer3/u_sram/u_macro/dout1[30]` (28.04 fF at ss against the
-  bus's 27.56 fF), a pin that OpenSTA in the flow does not check against
-  a limit given to a Liberty bus; commit 68cf038 makes the wires sessions
-  check macro outputs against their Liberty bus, and r41 (its repair
-  stage at that commit) had not finished when this README was written
-- the own checks (scan shift, flat timing, port registers across the
-  levels, summed drop, macro places) were last run on the late change's
-  top in r38, where all passed but flat setup at ss on r38's slack miss;
-  they have not been run on r39 to r41. The late change's hand-off views
-  in `build/handoff/rsu_top_eco/` were last built from r37's database
 - release 1.0 has not been made (see below)
 - small margins on r35f: static drop 1.997% against 2% at the top, clk
   port registers 0.434 ns from their mean against 0.5 ns, hold +0.031 ns
@@ -179,33 +174,34 @@ verdict SIGNOFF PASS counts as signed off.
 
 ## Release 1.0
 
-Release 1.0 has not been made, because the late change's top has not
-been signed off (r40: SIGNOFF FAIL on `electrical`, one pin, see Status)
-and `make signoff` from a clean checkout has not finished after the last
-change. A fresh clone was started at commit 5bcd227 with an empty build
-folder (`make finish NUM_THREADS=6`, the tile and the frozen top), and
-moved to commit 68cf038, which changes the repair stage's script alone,
-while the frozen top was still in the route stage. It is to be completed
-by `make signoff` in the same folder, which then builds the late change's
-top and signs off all three; the stages that it finished stand by their
-content stamps. `signoff run --release` gave SIGNOFF PASS on the tile
-(29 checks passed) and on r35f's top (31 checks passed, `record` among
-them) at commit 6a3b6db, as it had at commits 6ca2d25 and 518196b. The
-late change's configuration has not been run with `--release`. The table
-gives the frozen top beside the late change's top.
+Release 1.0 has not been made, because `make signoff` from a clean
+checkout has not finished after the last change. All three configurations
+now pass sign-off on their own builds (the tile r16a, the frozen top r35f,
+the late change's top r41). A fresh clone was started at commit 5bcd227
+with an empty build folder (`make finish NUM_THREADS=6`, the tile and the
+frozen top), and moved to commit 68cf038, which changes the repair stage's
+script alone, while the frozen top was still in the route stage. It is to
+be completed by `make signoff` in the same folder, which then builds the
+late change's top and signs off all three; the stages that it finished
+stand by their content stamps. `signoff run --release` gave SIGNOFF PASS
+on the tile (29 checks passed) and on r35f's top (31 checks passed,
+`record` among them) at commit 6a3b6db, as it had at commits 6ca2d25 and
+518196b. The late change's configuration has not been run with
+`--release`. The table gives the frozen top beside the late change's top.
 
-| Target | Frozen top (r35f) | Late change's top (r40) |
+| Target | Frozen top (r35f) | Late change's top (r41) |
 |---|---|---|
 | Setup at ss | +0.082 ns | +0.047 ns |
 | Hold, worst | +0.031 ns | +0.031 ns |
 | clk port registers from their mean at ss (at most 0.5 ns) | 0.434 ns | 0.387 ns |
 | Slew over 0.75 ns at ss | 0 pins | 0 pins |
-| Capacitance over the limit at ss | 0 pins | 1 pin, an SRAM output at 28.04 fF against 27.56 fF (fails) |
+| Capacitance over the limit at ss | 0 pins | 0 pins |
 | Power | 131.74 mW | 132.56 mW |
 | Static drop, VDD (at most 2%) | 1.997% | 1.817% |
 | Bench upstream share | 236 permille | 500 permille |
 | Bench smallest tile share | not measured | 125 permille (goal 125) |
-| Sign-off | SIGNOFF PASS (r35f) | SIGNOFF FAIL on electrical (r40) |
+| Flat timing, port registers across the levels, summed drop (own checks) | pass | pass |
+| Sign-off | SIGNOFF PASS (r35f) | SIGNOFF PASS (r41) |
 
 ## Building and testing
 
