@@ -186,8 +186,10 @@ late change's top and signs off all three; the stages that it finished
 stand by their content stamps. `signoff run --release` gave SIGNOFF PASS
 on the tile (29 checks passed) and on r35f's top (31 checks passed,
 `record` among them) at commit 6a3b6db, as it had at commits 6ca2d25 and
-518196b. The late change's configuration has not been run with
-`--release`. The table gives the frozen top beside the late change's top.
+518196b. `signoff run --release` on r41 gave SIGNOFF PASS for the late
+change's configuration at commit 15a47ba (31 checks passed, `record` among
+them), on its build from content stamps rather than a clean one. The table
+gives the frozen top beside the late change's top.
 
 | Target | Frozen top (r35f) | Late change's top (r41) |
 |---|---|---|
