@@ -31,10 +31,23 @@ FORCE:
 # List the RTL of a design JSON
 design_files = $(if $(wildcard $(1)),$(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open $(1)]]] files]]' | tclsh))
 
+# The part of a design JSON that synthesis reads, with the hashes of its
+# files. A change of the bench's entries then leaves synthesis alone.
+define synth_view
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@echo 'package require json; set d [json::json2dict [read [open $(2)]]]; \
+	  foreach key {top files inc defines} {if {[dict exists $$$$d $$$$key]} {puts "$$$$key: [dict get $$$$d $$$$key]"}}; \
+	  foreach file [dict get $$$$d files] {puts [exec sha256sum $$$$file]}' | tclsh > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
+endef
+$(eval $(call synth_view,build/rsu_tile/synth_design.txt,designs/rsu_tile.json))
+$(eval $(call synth_view,build/rsu_top/synth_design.txt,design.json))
+
 # Synthesis
 build/%/synth.inputs: SETTINGS = $(shell yosys -V)
-build/rsu_tile/synth.inputs: flow/synth.tcl flow/rsu_tile.cfg.tcl designs/rsu_tile.json $(call design_files,designs/rsu_tile.json) $(KIT_FILES)
-build/rsu_top/synth.inputs: flow/synth.tcl flow/rsu_top.cfg.tcl design.json $(call design_files,design.json) $(KIT_FILES)
+build/rsu_tile/synth.inputs: flow/synth.tcl flow/rsu_tile.cfg.tcl build/rsu_tile/synth_design.txt $(KIT_FILES)
+build/rsu_top/synth.inputs: flow/synth.tcl flow/rsu_top.cfg.tcl build/rsu_top/synth_design.txt $(KIT_FILES)
 
 build/%/synth.v: build/%/synth.inputs
 	LEVEL=$* $(YOSYS) -q -l build/$*/synth.log -c flow/synth.tcl

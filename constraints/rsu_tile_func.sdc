@@ -1,11 +1,17 @@
 # Tile functional constraints
 
-# The tile's port budgets follow from the top's. A dc_* port gets the top's
-# 5.0 ns plus 1.0 ns for the top's port buffer, the short drop to the tile's
+# The tile's port budgets are what the top leaves each tile pin, with about
+# 0.3 ns to spare over the top's measured figures. A dc_* port gets the
+# top's 5.0 ns plus 1.5 ns for the top's port buffer, the drop to the tile's
 # north face and the offset between the two levels' mean clock arrivals.
-# Ports that face the top's own logic (pkt_*, cfg_*, stat_*, bc, rst_n, scan)
-# split the 12.5 ns cycle evenly, 6.25 ns on each side. The strap tile_id is
-# tied at the top and is timed like them, so it needs no exception.
+# Ports that face the top's own logic get 6.25 ns, half the cycle, and
+# stat_rdata 7.25 ns, because the top's read mux of the four tiles sits
+# beside the register block. Every input may change 1.0 ns before the
+# tile's mean clock arrival, since the top clocks its own registers and the
+# tiles' registers at about the same time. scan_in and scan_out carry no
+# data in this mode, but the top passes its own 6.25 ns budget to them. The
+# strap tile_id is tied at the top and is timed like the others, so it
+# needs no exception.
 
 # Core clock
 create_clock -name clk -period 12.5 [get_ports clk]
@@ -44,29 +50,29 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Double columns
-set_input_delay {*}$outside -max 6.0 [get_ports {dc_valid dc_addr}]
-set_input_delay {*}$outside -min 0.0 [get_ports {dc_valid dc_addr}]
-set_output_delay {*}$outside -max 6.0 [get_ports dc_ready]
+set_input_delay {*}$outside -max 6.5 [get_ports {dc_valid dc_addr}]
+set_input_delay {*}$outside -min -1.0 [get_ports {dc_valid dc_addr}]
+set_output_delay {*}$outside -max 6.5 [get_ports dc_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports dc_ready]
 
 # Packet port
 set_output_delay {*}$outside -max 6.25 [get_ports {pkt_data pkt_valid pkt_header}]
 set_output_delay {*}$outside -min 0.0 [get_ports {pkt_data pkt_valid pkt_header}]
 set_input_delay {*}$outside -max 6.25 [get_ports pkt_ready]
-set_input_delay {*}$outside -min 0.0 [get_ports pkt_ready]
+set_input_delay {*}$outside -min -1.0 [get_ports pkt_ready]
 
 # Configuration and status
 set_input_delay {*}$outside -max 6.25 [get_ports cfg_*]
-set_input_delay {*}$outside -min 0.0 [get_ports cfg_*]
-set_output_delay {*}$outside -max 6.25 [get_ports stat_rdata]
+set_input_delay {*}$outside -min -1.0 [get_ports cfg_*]
+set_output_delay {*}$outside -max 7.25 [get_ports stat_rdata]
 set_output_delay {*}$outside -min 0.0 [get_ports stat_rdata]
 
 # Reset, bunch crossing and strap
 set_input_delay {*}$outside -max 6.25 [get_ports {rst_n bc tile_id}]
-set_input_delay {*}$outside -min 0.0 [get_ports {rst_n bc tile_id}]
+set_input_delay {*}$outside -min -1.0 [get_ports {rst_n bc tile_id}]
 
 # Scan ports
-set_input_delay {*}$outside -max 6.25 [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max 6.25 [get_ports scan_out]
+set_input_delay {*}$outside -max 7.9 [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min -1.0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max 9.6 [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]

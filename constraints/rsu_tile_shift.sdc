@@ -1,7 +1,9 @@
 # Tile scan shift constraints
 
 # Every port gets the top's 25 ns plus 2.5 ns for the longest route between
-# the top's south edge and the tile's faces.
+# the top's south edge and the tile's faces, and scan_out 1.0 ns more for
+# the top's chain ends. Inputs may change 1.0 ns before the tile's mean
+# clock arrival, as in the functional mode.
 
 # Shift clock
 create_clock -name clk -period 50 [get_ports clk]
@@ -33,6 +35,6 @@ set outside [at_mean_arrival clk]
 
 # Every port
 set_input_delay {*}$outside -max 27.5 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 27.5 [all_outputs]
+set_input_delay {*}$outside -min -1.0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 28.5 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

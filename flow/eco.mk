@@ -27,8 +27,8 @@ $(ECO)/design.json: $(ECO)/src/design.json
 
 # Synthesis of the patched top
 $(ECO)/synth.inputs: SETTINGS = $(shell yosys -V)
-$(ECO)/synth.inputs: flow/synth.tcl flow/rsu_top.cfg.tcl flow/rsu_top_eco.cfg.tcl $(ECO)/src.inputs \
-  $(ECO)/design.json $(KIT_FILES)
+$(eval $(call synth_view,$(ECO)/synth_design.txt,$(ECO)/design.json))
+$(ECO)/synth.inputs: flow/synth.tcl flow/rsu_top.cfg.tcl flow/rsu_top_eco.cfg.tcl $(ECO)/synth_design.txt $(KIT_FILES)
 
 $(ECO)/synth.v: $(ECO)/synth.inputs
 	LEVEL=rsu_top_eco $(YOSYS) -q -l $(ECO)/synth.log -c flow/synth.tcl

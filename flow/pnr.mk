@@ -16,7 +16,8 @@ run_stage = LEVEL=$(1) $(4) $(OPENROAD) flow/$(2).tcl > build/$(1)/$(3).log 2>&1
   grep -E '^[a-z]+: ' build/$(1)/$(3).log || true
 
 # Stage inputs: the previous checkpoint, the scripts and the settings
-stage_scripts = flow/common.tcl flow/$(1).cfg.tcl constraints/$(patsubst %_eco,%,$(1))_func.sdc
+stage_scripts = flow/common.tcl flow/$(1).cfg.tcl $(if $(filter %_eco,$(1)),flow/$(patsubst %_eco,%,$(1)).cfg.tcl) \
+  constraints/$(patsubst %_eco,%,$(1))_func.sdc
 define stage_inputs
 $(foreach stage,1_floorplan 2_pdn 3_place 4_cts 5_route final,build/$(1)/$(stage).inputs): SETTINGS = $(OPENROAD_VERSION)
 build/$(1)/1_floorplan.inputs: build/$(1)/synth.v flow/floorplan.tcl $(call stage_scripts,$(1)) $(KIT_FILES)
@@ -87,7 +88,8 @@ build/$(1)/5_route.odb: build/$(1)/5_route.inputs
 # slow nets with no room on the line from driver to loads (r35), and a
 # last fast session repairs the hold that its clock delays cost.
 build/$(1)/6_repair.inputs: SETTINGS = $$(OPENROAD_VERSION)
-build/$(1)/6_repair.inputs: build/$(1)/5_route.odb flow/repair.tcl flow/extract.tcl flow/pnr.mk $$(call stage_scripts,$(1))
+build/$(1)/6_repair.inputs: build/$(1)/5_route.odb flow/repair.tcl flow/extract.tcl flow/pnr.mk $$(call stage_scripts,$(1)) \
+  constraints/rsu_top_shift.sdc
 build/$(1)/6_repair.odb: build/$(1)/6_repair.inputs build/$(1)/5_route_ss_100C_1v60.spef
 	$$(call run_stage,$(1),repair,6_repair_setup,STAGE_ROLES=slow STAGE_INPUT=5_route STAGE_OUTPUT=6_repair_setup)
 	$$(call run_stage,$(1),extract,6_repair_setup_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \

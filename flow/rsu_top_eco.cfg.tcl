@@ -6,6 +6,10 @@ set results build/rsu_top_eco
 # Read the patched copy of the sources
 set design_json $results/design.json
 
+# Each copy of the state holds 26 compared bits: the frozen 18, turn 5,
+# answer 1 and last tile 2
+set duplicated_state_bits 26
+
 # Replace these instances whole with the patched netlist's
 set eco_modules {u_ring_merge/u_state_a u_ring_merge/u_state_b u_checker}
 # Modules whose logic goes into the room kept at placement; their flops

@@ -56,6 +56,16 @@ module rsu_cluster_packer
     return {next, same};
   endfunction
 
+  // Decode the low bits of base+1 up to base+offset
+  function automatic logic [7:0] low_taken(input logic [2:0] base_low,
+                                           input logic [2:0] offset);
+    logic [7:0] taken;
+    for (int l = 0; l < 8; l++) begin
+      taken[l] = 3'(l - int'(base_low)) <= offset;
+    end
+    return taken;
+  endfunction
+
   // Test an address against the window decoded at opening
   function automatic logic in_window(input logic [ADDR_WIDTH-1:0] addr,
                                      input logic [HIGH_WIDTH-1:0] base_high,
@@ -140,7 +150,9 @@ module rsu_cluster_packer
     end
   end
 
-  // Open and extend the cluster
+  // Open and extend the cluster. The window shrinks to the addresses above
+  // the last one taken, because a head that is not above it comes from a
+  // later readout with the same 8-bit bc and must start a word of its own.
   always_ff @(posedge clk) begin
     if (start_q) begin
       base_q <= lead_addr;
@@ -150,6 +162,8 @@ module rsu_cluster_packer
       map_q <= '0;
     end else if (open_q && match) begin
       map_q[lead_offset - 3'd1] <= 1'b1;
+      low_same_q <= low_same_q & ~low_taken(base_q[2:0], lead_offset);
+      low_next_q <= low_next_q & ~low_taken(base_q[2:0], lead_offset);
     end
   end
 

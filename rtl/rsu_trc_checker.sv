@@ -14,7 +14,7 @@ module rsu_trc_checker (
 );
 
   localparam int BITS = 18;
-  localparam int CELLS = 18;
+  localparam int CELLS = 19;
 
   // Scramble bit of each state bit (source 0-2, left 3-7, credit 8-17).
   // Both rails of a pair are XORed with the same bit, so a code stays a code.
@@ -26,7 +26,7 @@ module rsu_trc_checker (
   // cancels at the root.
   localparam logic [2*BITS-1:0] SCRAMBLE_BIT = {
     2'd1, 2'd3, 2'd2, 2'd2, 2'd3, 2'd3, 2'd1, 2'd0, 2'd2,
-    2'd0, 2'd1, 2'd0, 2'd0, 2'd1, 2'd0, 2'd2, 2'd3, 2'd0
+    2'd0, 2'd1, 2'd1, 2'd0, 2'd1, 2'd0, 2'd2, 2'd3, 2'd0
   };
 
   // First-level cells, each pairing a toggling bit with a steadier one
@@ -39,9 +39,10 @@ module rsu_trc_checker (
   logic [BITS-1:0]       copy_b;
   logic [BITS-1:0][1:0]  leaf;
   logic                  parity_a;
+  logic                  parity_b;
+  logic [1:0]            parity_leaf;
   logic [1:0]            enable_leaf;
   logic [CELLS-1:0][1:0] node;
-  logic                  check_off;
   logic [1:0]            rail_next;
 
   // Free-running scramble register (x^4 + x^3 + 1, period 15)
@@ -61,11 +62,18 @@ module rsu_trc_checker (
     assign leaf[i][1] = ~copy_b[i] ^ scramble_q[SCRAMBLE_BIT[2*i +: 2]];
   end
 
-  // The enable pair also carries the parity of copy A, which cancels the
-  // state's share of the root, so the output follows the phase alone.
+  // The parity pair cancels the state's share of the root, so the root
+  // follows the phase alone while the copies agree. Its two scramble bits
+  // let its cell see all four codes when the state is static.
   assign parity_a = ^state_a;
-  assign enable_leaf[0] = check_t ^ phase ^ parity_a;
-  assign enable_leaf[1] = check_f ^ phase ^ parity_a;
+  assign parity_b = ^copy_b;
+  assign parity_leaf[0] = parity_a ^ scramble_q[0] ^ scramble_q[1];
+  assign parity_leaf[1] = ~parity_b ^ scramble_q[0] ^ scramble_q[1];
+
+  // The enable pair carries the phase alone, so that equal rails give a
+  // noncode whose value follows the phase
+  assign enable_leaf[0] = ~(check_t ^ phase);
+  assign enable_leaf[1] = ~(check_f ^ phase);
 
   // Comparator tree
   for (genvar c = 0; c < 9; c++) begin : g_first
@@ -100,9 +108,15 @@ module rsu_trc_checker (
     .z (node[12])
   );
 
+  rsu_trc_cell u_cell_18 (
+    .x (enable_leaf),
+    .y (parity_leaf),
+    .z (node[18])
+  );
+
   rsu_trc_cell u_cell_13 (
     .x (node[8]),
-    .y (enable_leaf),
+    .y (node[18]),
     .z (node[13])
   );
 
@@ -130,10 +144,12 @@ module rsu_trc_checker (
     .z (node[17])
   );
 
-  // Force the alternating code while checking is off. Only the exact off
-  // code does this, so one stuck enable rail still reads as an error.
-  assign check_off = ~check_t & check_f;
-  assign rail_next = check_off ? {phase, ~phase} : {node[17][1], node[17][0]};
+  // Let each enable rail select one output rail. With (1, 0) the root
+  // passes, with (0, 1) the opposite alternation is forced. Off and on codes
+  // differ in every cycle, so one stuck select, enable register or enable
+  // leaf gives a noncode while checking is on.
+  assign rail_next[1] = check_t ? node[17][1] : ~phase;
+  assign rail_next[0] = check_f ? phase : node[17][0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -19,28 +19,43 @@ sdc = ["constraints/rsu_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/rsu_tile_shift.sdc"]
 
-# Port budgets, derived from the top's in the tile's functional SDC
+# Port budgets, the tile's functional and shift SDC's
 [[timing.port]]
-name = "dc_*"
+name = "*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [-1.0, 6.25]
+output_ns = [0.0, 6.25]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
-name = "*"
+name = "dc_*"
 modes = ["func"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_ns = [-1.0, 6.5]
+output_ns = [0.0, 6.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "stat_rdata*"
+modes = ["func"]
+output_ns = [0.0, 7.25]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-1.0, 7.9]
+output_ns = [0.0, 9.6]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 27.5]
-output_ns = [0.0, 27.5]
+input_ns = [-1.0, 27.5]
+output_ns = [0.0, 28.5]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
