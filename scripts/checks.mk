@@ -191,13 +191,46 @@ macro-places-fault: build/rsu_top/1_floorplan.odb scripts/macro_places/macro_pla
 	grep -q 'elastic.*FAIL' $(CHECKS)/macro_places_fault/check.log
 	@echo "macro-places-fault: the turned macro caught"
 
+# The top's delays at each tile pin against the tile's own constraints, both
+# measured by the hand-off's constraint sessions
+BUDGET_MODES := func shift
+budget_log = $(HANDOFF)/logs/$(1)_$(2).log
+
+.PHONY: tile-budgets tile-budgets-fault
+tile-budgets: $(foreach mode,$(BUDGET_MODES),$(HANDOFF)/rsu_tile/rsu_tile_$(mode).sdc \
+  $(HANDOFF)/$(CHECK_TOP)/$(CHECK_TOP)_$(mode).sdc) scripts/tile_budgets/tile_budgets.tcl
+	mkdir -p $(CHECKS)/tile_budgets
+	set -o pipefail; status=0; \
+	for mode in $(BUDGET_MODES); do \
+	  MODE=$$mode TILE_LOG=$(call budget_log,rsu_tile,$$mode) TOP_LOG=$(call budget_log,$(CHECK_TOP),$$mode) \
+	    TOP_VIEW=$(CHECK_TOP) tclsh scripts/tile_budgets/tile_budgets.tcl \
+	    | tee $(CHECKS)/tile_budgets/$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+# Give a copy of the tile's own figures 0.5 ns more on dc_valid's input
+# maximum and expect that group to fail
+tile-budgets-fault: $(HANDOFF)/rsu_tile/rsu_tile_func.sdc scripts/tile_budgets/tile_budgets.tcl
+	mkdir -p $(CHECKS)/tile_budgets_fault
+	awk '/^handoff: own constraints func ports, dc_valid input/ {$$8 = sprintf("%.3f", $$8 + 0.5)} \
+	  {sub(/^handoff: own constraints/, "handoff: fault"); print}' \
+	  $(call budget_log,rsu_tile,func) > $(CHECKS)/tile_budgets_fault/top.log
+	grep 'dc_valid input' $(CHECKS)/tile_budgets_fault/top.log
+	set -o pipefail; \
+	if MODE=func TILE_LOG=$(call budget_log,rsu_tile,func) TOP_LOG=$(CHECKS)/tile_budgets_fault/top.log TOP_VIEW=fault \
+	  tclsh scripts/tile_budgets/tile_budgets.tcl | tee $(CHECKS)/tile_budgets_fault/check.log; then \
+	  echo "tile-budgets-fault: the later dc_valid passed"; exit 1; fi
+	grep -q 'dc_valid .*margin -0.500 .*FAIL' $(CHECKS)/tile_budgets_fault/check.log
+	@echo "tile-budgets-fault: dc_valid over its budget caught"
+
 # Every check and every fault case
 .PHONY: checks checks-fault
-checks: scan-shift flat-timing clock-skew ir-sum
+checks: scan-shift flat-timing clock-skew ir-sum tile-budgets
 
 # The same checks on the late change's top, with its sign-off netlist and
 # parasitics
 .PHONY: checks-eco
 checks-eco:
 	$(MAKE) -k CHECK_TOP=rsu_top_eco CHECKS=build/checks_eco checks macro-places
-checks-fault: scan-shift-fault flat-timing-fault flat-annotation-fault clock-skew-fault ir-sum-fault macro-places-fault
+checks-fault: scan-shift-fault flat-timing-fault flat-annotation-fault clock-skew-fault ir-sum-fault macro-places-fault \
+  tile-budgets-fault
