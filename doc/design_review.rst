@@ -183,7 +183,8 @@ its figure, and a case that no test covers yet says so in its row.
        linearly independent combinations.
      - ``scripts/checker_codes`` and ``+test=checker``. ``make
        checker-codes-idle`` counts the code inputs over the first 20 cycles
-       out of core reset only, and all 18 cells see all four.
+       out of core reset only, and all 19 cells see all four (27 in the late
+       change's top).
        ``make checker-codes-idle-fault`` counts a single cycle and fails.
    * - P1
      - During a core reset the phase register is held at 1, so the register

@@ -484,15 +484,16 @@ so the late change makes the ring merge pass the token after a tile has
 inserted 16 words (*RSU Periphery Specification*, section Late change):
 
 1. A tile passes the token at the end of the packet with which its words in
-   the current turn reach 16, if another source has a packet ready. Packets
-   are never cut, so a turn is 16 to 31 words, or fewer when the tile runs out
-   of ready packets first.
+   the current turn reach 16, if another source has a packet ready, and
+   otherwise at the first later packet end at which one has. It also passes
+   it when it runs out of ready packets. Packets are never cut, so with
+   other sources ready a turn is 16 to 31 words.
 2. After each tile's turn the token returns to upstream, which sends until
-   its words in this turn are at least the words of the tile's turn just
-   ended, or until it has no packet ready.
+   its words in this turn are at least the turn count, which holds the words
+   of the tile's turn just ended up to 31, or until it has no packet ready.
 3. The token then goes to the next tile after the one served last that has a
-   packet ready. If no tile has one, upstream keeps the token while it has
-   packets ready.
+   packet ready. If no tile has one, upstream keeps the token, and passes it
+   at every packet end at which a tile has a packet ready.
 4. Contiguity, the same-cycle hand-over and the wait for credit stay as they
    are.
 

@@ -491,8 +491,9 @@ Credits
 A credit pulse is one cycle high for one freed word, and pulses in
 consecutive cycles each count. The unit's east credit count is 512 after a
 core reset. Each word sent takes one credit, and each pulse on
-``bb_e_credit`` returns one, counted from the cycle after the pulse. The unit
-sends no more words than its count allows. It returns one pulse on
+``bb_e_credit`` returns one. A pulse sampled at edge *e* is in the count, and
+in CREDIT, from edge *e* + 1, so a packet can start on it at edge *e* + 2. The
+unit sends no more words than its count allows. It returns one pulse on
 ``bb_w_credit`` for each word that leaves its elastic buffer or the bypass
 toward the merge, so over time the pulses equal the words received.
 
@@ -513,7 +514,8 @@ arrives only with credit for the whole packet behind it.
 
 Packets from one source leave in the order in which they were framed or
 received. The order between sources follows the token rules in *RSU
-Periphery Specification*, section Ring merge.
+Periphery Specification*, section Ring merge, or in the late change's top
+those of its section Late change.
 
 Latency
 -------
@@ -531,7 +533,8 @@ Access
 
 The register port is an AXI4-Lite slave on ``reg_clk`` with a 12-bit byte
 address and 32-bit data, without AxPROT ports. It handles one access at a
-time.
+time, and it takes the next address only after you have taken the previous
+response.
 
 * A write is taken when the slave raises ``s_axi_awready`` and
   ``s_axi_wready`` together for one cycle, which it does once
@@ -672,8 +675,11 @@ All configuration and counter registers are core registers. They run on
 
 SEL numbers the 18 state bits as the word {credit[9:0], left[4:0],
 source[2:0]}, so 0 to 2 select the source, 3 to 7 the words left and 8 to 17
-the credit. SEL values 18 to 31 invert nothing. The words left never exceed
-15, so bit 4 of left (SEL 7) is always 0 in operation.
+the credit. In the frozen top SEL 18 to 31 invert nothing. In the late
+change's top SEL 18 to 25 select the bits that the late change adds, and 26
+to 31 invert nothing. In the frozen top the words left never exceed 15, so
+bit 4 of left (SEL 7) is always 0 in operation. The late change's top uses
+that bit as the flag of a holder that waits for credit.
 
 Each top counter registers its event beside it. A word sampled on
 ``bb_w_*`` at edge *e*, or launched on ``bb_e_*`` at edge *e*, is in
@@ -752,8 +758,8 @@ with ``cfg_write`` high three cycles after the first strobe.
      - STATUS
      - RO
      - 0
-     - bit 0 is set while a column FIFO holds a hit, bit 1 while a packet
-       is open
+     - bit 0 is set while a column FIFO holds a hit, bit 1 from the first
+       cluster word of a packet until the framer forms its header
 
 HITS and MASKED sum the 64 columns in stages. A hit whose handshake is at
 edge *e* is in the counter from edge *e* + 4, the fifth cycle after the
@@ -785,7 +791,8 @@ one round-robin pointer, and each group has its own column pointer. A grant
 goes to the first non-empty group after the group granted last, in index
 order and wrapping round, and within it to the first non-empty column after
 the column granted last in that group. Only the granted group's column
-pointer moves. After a core reset both levels start from index 0.
+pointer moves. After a core reset the first grant goes to the lowest
+non-empty group and its lowest non-empty column.
 
 A cluster word of *n* hits takes *n* + 2 cycles from its grant to the next
 grant when the framer takes the word at once. After the grant's cycle the
@@ -795,13 +802,19 @@ the cluster. It hands the word on in the cycle of the next grant.
 Check output
 ============
 
-``check_rail`` is 2'b10 during a core reset. In normal operation, with
-checking on or off, it is {``phase_q``, not ``phase_q``} of the cycle before.
-It therefore alternates between 2'b01 and 2'b10 in each ``clk`` cycle from
-edge *r* + 2 on, starting with 2'b01, and from then on equals
-{``reg_phase``, not ``reg_phase``} of the cycle before. Any other value, or
-the same code in two consecutive cycles, means an error. A noncode (2'b00 or
-2'b11) also sets CHECK_ERR, which stays set until you write 1 to STATUS
+``check_rail`` is 2'b10 during a core reset. In normal operation it
+alternates between 2'b01 and 2'b10 in each ``clk`` cycle, and the order shows
+whether checking is on:
+
+* with checking on it is {``phase_q``, not ``phase_q``} of the cycle before,
+* with checking off it is {not ``phase_q``, ``phase_q``} of the cycle
+  before, the opposite alternation.
+
+Checking is on after a core reset, so ``check_rail`` starts to alternate at
+edge *r* + 2 with 2'b01, and from then on equals {``reg_phase``, not
+``reg_phase``} of the cycle before while checking stays on. Any other value,
+or the same code in two consecutive cycles, means an error. A noncode (2'b00
+or 2'b11) also sets CHECK_ERR, which stays set until you write 1 to STATUS
 bit 0.
 
 Each state pair enters the checker XORed with a bit of a scramble register,
@@ -817,21 +830,29 @@ which the core reset loads with 4'b0001. The scramble never changes
      - ``check_rail``
    * - 1, 0 (checking on)
      - off
-     - alternating valid codes while the two state copies agree
+     - alternating valid codes in the order of checking on, while the two
+       state copies agree
    * - 1, 0
-     - on, SEL 0 to 17
+     - on, SEL 0 to 17 (0 to 25 in the late change's top)
      - a noncode in each cycle, within 4 ``clk`` cycles after the write's
        response
    * - 0, 1 (checking off)
      - any
-     - alternating valid codes, whatever the copies hold
+     - alternating valid codes in the order of checking off, whatever the
+       copies hold, so a mismatch gives no noncode and does not set
+       CHECK_ERR
    * - 0, 0 or 1, 1
-     - any
+     - off, with the copies agreeing
      - a noncode in each cycle
+   * - 0, 0 or 1, 1
+     - on, or with the copies differing
+     - a noncode at least in every second cycle
 
-The enable rails are two registers, so turning checking off or on takes two
-writes, and the pair between them is 0, 0 or 1, 1. ``check_rail`` then shows
-noncodes and CHECK_ERR sets. Clear CHECK_ERR after the second write.
+A write of CHECK_T or CHECK_F changes ``check_rail`` within 4 ``clk`` cycles
+after its response. The enable rails are two registers, so turning checking
+off or on takes two writes, and the pair between them is 0, 0 or 1, 1.
+``check_rail`` then shows noncodes and CHECK_ERR sets. Clear CHECK_ERR after
+the second write.
 
 Resets at the ports
 ===================
@@ -916,17 +937,19 @@ A core reset does not reset the AXI slave. It stops it. An access whose
 address handshake was done by the last active edge before the reset, and
 whose response was not yet on the bus, was in the core when the reset came.
 It is answered with SLVERR and read data 0 at edge *r* + 3, the first active
-edge after the reset. An address handshake that had not happened by then
-takes place at an active edge after the reset, even if the slave's ready was
-already high, and the access is answered normally. A response already on the
-bus (``s_axi_bvalid`` or ``s_axi_rvalid`` high) stays there until you take
-it after the reset.
+edge after the reset. A write answered so has no effect after the reset. An
+address handshake that had not happened by then takes place at an active edge
+after the reset, even if the slave's ready was already high, and the access
+is answered normally. A response already on the bus (``s_axi_bvalid`` or
+``s_axi_rvalid`` high) stays there until you take it after the reset.
 
 A register reset alone drops the access in progress without a response, and
 your master must drive ``s_axi_awvalid``, ``s_axi_wvalid`` and
-``s_axi_arvalid`` low while it lasts. After either reset, an access that you
-present at the first active edge is taken within 4 active edges. A SLVERR
-response left by a core reset must be taken first.
+``s_axi_arvalid`` low while it lasts. Which writes still take effect is given
+in `Where requests meet`_. After either reset, an access that you present at
+the first active edge is taken within 4 active edges. After a register reset
+it is the edge at which your master releases the reset. A SLVERR response
+left by a core reset must be taken first.
 
 Where requests meet
 ===================
@@ -973,16 +996,22 @@ Where requests meet
    * - A core reset and an AXI access not yet taken
      - The slave stops with its ready as it was. The handshake takes place
        after the reset, and the access is answered normally.
-   * - A register reset and a write to a core register
+   * - A register reset and a write to any register
      - A write whose handshake has completed takes effect, and its response
-       is dropped. A write not yet taken has no effect.
+       is dropped. A write not yet taken has no effect. Both hold for every
+       register, the tile registers (MASK_LO, MASK_HI and the others)
+       included. A transfer takes place only at an active edge at which its
+       valid and ready are both high. A write presented at the edge at which
+       the register reset is asserted is not taken.
    * - A core reset and a register reset
      - Both take effect, and the AXI slave's state is cleared.
    * - A word sent east and a pulse on ``bb_e_credit``
      - Both count, and the credit count is unchanged.
    * - Packets of two sources becoming ready
-     - The holder keeps the token if one of them is its own. Otherwise the
-       first of them after the holder in ring order gets it.
+     - In the frozen top the holder keeps the token if one of them is its
+       own, and otherwise the first of them after the holder in ring order
+       gets it. In the late change's top the rules of *RSU Periphery
+       Specification*, section Late change, decide.
    * - Packet-buffer write and read of one SRAM word
      - Never happens. Reads cover only committed packets.
    * - Bypass and elastic-buffer read data at the upstream prefetch FIFO

@@ -125,15 +125,27 @@ pointer and each group has its own column pointer. A grant moves the group
 pointer past the granted group and only that group's column pointer past the
 granted column, so a non-empty column is granted within 64 grants.
 
-The packer opens a cluster word on the head entry of the granted column
-(address *a*, crossing *b*) and pops it. In each following cycle it looks at
-the same column's new head entry. If that entry exists, carries crossing *b*
-and has an address in *a* + 1 to *a* + 6, the packer pops it and sets map bit
-(address - *a* - 1). Otherwise it closes the word. It takes at most one entry a
+The packer opens a cluster word on the head entry of the granted column and
+pops it. That entry's address is the word's base *a*, and its 8-bit BC *b* is
+the word's BC. In each following cycle the packer looks at the same column's
+new head entry. It takes the entry into the word, pops it and sets map bit
+(address - *a* - 1) when the entry carries BC *b* and its address lies above
+the last address taken into the word and at most at *a* + 6. An empty column,
+or the first head entry that fails this test, closes the word, and that entry
+stays in the column for a later word. The packer takes at most one entry a
 cycle. A cluster word of *n* hits (1 to 7) therefore takes *n* + 2 cycles
 from its grant to the next grant, one for the grant, one for each hit and
 one for the look that ends the cluster, because the hand-over to the next
 column starts from registers.
+
+Because the addresses of a readout rise, a repeated or lower address with
+BC *b* can only come from a later readout with the same 8-bit BC. It starts
+a word of its own, and no hit is folded into a map bit that is already set.
+Every hit taken in an unmasked column appears in exactly one cluster word. For
+example, let the head entries of column 192 (tile 3, column 0) be addresses
+10 and 12 of one readout at BC 144 and then address 12 of a readout 512
+cycles later, whose BC is 144 again. The packer sends base 10 with map bit 1
+set, then base 12 with map 0.
 
 The framer forwards each closed cluster word on ``pkt_*`` and counts it. It
 closes the packet after the 15th word, or as soon as the packer has no open
@@ -145,7 +157,7 @@ framer closes the packet.
 Word formats
 ------------
 
-A cluster word holds the hits of one column in one crossing.
+A cluster word holds the hits of one column with one 8-bit bc value.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +291,8 @@ the prefetch FIFOs, the word for the east output register. These rules apply:
    takes one credit, and each registered pulse on ``bb_e_credit`` gives one
    back. A send and a pulse in the same cycle leave the count unchanged.
 
+After a core reset upstream holds the token.
+
 Pipeline
 --------
 
@@ -327,8 +341,8 @@ cells, as described in *The Design for Controllable Self-Checking Checker*
 (a0, a1) and (b0, b1) and gives z0 = a0 b0 + a1 b1 and z1 = a0 b1 + a1 b0. A
 pair is a code when its two rails differ. The pair of state bit *i* is
 (A\ :sub:`i`, not B\ :sub:`i`), so it is a code exactly when the copies agree.
-With the 18 state pairs and the enable pair the tree has 18 cells in five
-levels.
+With the 18 state pairs, the enable pair and the parity pair the tree has
+19 cells.
 
 A cell tests itself only if normal operation applies all four code inputs to
 it (same document, Table 1). The state cannot do that alone. When the link is
@@ -342,19 +356,34 @@ so all cells see all four codes as the register runs, whatever the state
 does.
 
 The check enable is a complementary pair (``CHECK_T``, ``CHECK_F``) held in two
-separately written register bits, so one stuck bit cannot turn checking off
-unseen. Both rails are XORed with ``phase_q`` before they enter the tree, so
-the pair alternates in each cycle. They are also XORed with the parity of
-copy A, which cancels the share of the state bits at the root, so that the
-root follows the phase alone while the copies agree. With (1, 0) the tree
-compares. With (0, 1) the output is forced to the same alternating code, as
-in the controllable checker of the same document, section III. Equal rails
-give a noncode.
+separately written register bits, and each rail acts on one output rail. The
+pair enters the tree as a leaf of its own, with not (``CHECK_F`` xor
+``phase_q``) on rail 1 and not (``CHECK_T`` xor ``phase_q``) on rail 0, so it
+alternates in each cycle. The parity of copy A and the parity of copy B enter
+as a further leaf, XORed with two scramble bits so that its cell sees all four
+codes. This leaf cancels the share of the state bits at the root, so the root
+follows the phase alone while the copies agree.
+
+Two multiplexers after the root form the output. Output rail 1 is the root's
+rail 1 while ``CHECK_T`` is 1 and not ``phase_q`` while it is 0. Output rail 0
+is ``phase_q`` while ``CHECK_F`` is 1 and the root's rail 0 while it is 0.
+With (1, 0) the tree compares. With (0, 1) the output is the opposite
+alternation, {not ``phase_q``, ``phase_q``}, which is a valid code whatever
+the copies hold and shows at the port that checking is off. With (0, 0) or
+(1, 1) the enable leaf is a noncode, and the output is a noncode in every
+cycle while the copies agree and ``ERR_INJECT`` is off, and at least in every
+second cycle otherwise. Any single stuck-at fault on a net that one enable
+rail or one gate drives (the enable registers, the enable leaf, the select of
+either output multiplexer) gives a noncode while checking is on. The
+controllable checker of the same document (section III) has two control
+inputs for the same reason, because with one a stuck check-off could not be
+detected.
 
 The output pair is registered and drives ``check_rail[1:0]``. With checking on
-or off it is {``phase_q``, not ``phase_q``} of the cycle before, so it
-alternates between 2'b01 and 2'b10 in each cycle. During a core reset it holds
-2'b10. A noncode (2'b00 or 2'b11) sets the sticky ``CHECK_ERR`` bit.
+and the copies agreeing it is {``phase_q``, not ``phase_q``} of the cycle
+before, and with checking off {not ``phase_q``, ``phase_q``}, so in either
+mode it alternates between 2'b01 and 2'b10 in each cycle. During a core reset
+it holds 2'b10. A noncode (2'b00 or 2'b11) sets the sticky ``CHECK_ERR`` bit.
 ``ERR_INJECT`` inverts one chosen bit of copy B at the checker input, so that
 you can drive the error path from the ports.
 
@@ -898,8 +927,8 @@ L7 of *Design Review*). A word here is a backbone word, the header included.
    so with other sources ready a turn is 16 to 31 words.
 2. After each tile's turn upstream answers. Its answer ends at the first
    upstream packet end at which its words in the answer are at least the
-   words of the tile's turn just ended, and earlier when a tile is ready and
-   upstream has no packet ready.
+   turn count, which holds the words of the tile's turn just ended up to 31,
+   and earlier when a tile is ready and upstream has no packet ready.
 3. The token then goes to the next tile after the one served last that has
    a packet ready. If no tile has one, upstream keeps the token, and passes
    it at every packet end at which a tile has a packet ready.
@@ -912,11 +941,12 @@ tile's words and stops at 31, and falls by one with each word of the answer
 to 0, so it never wraps. A core reset loads both copies with upstream as
 holder, the answer bit set, a count of 0 and tile 3 as served last, so that
 tile 0 is served first. Both copies hold the new bits, and the checker
-compares them in the same scheme as the other pairs: 26 pairs, each with its
-own scramble bit, and 26 cells. ERR_INJECT numbers the new bits as SEL 18
-to 22 (count), 23 (answer) and 24 and 25 (tile served last). The late
-change uses bit 4 of the words-left field, which the frozen design never
-sets, as the flag of a holder that waits for credit.
+compares them in the same scheme as the other pairs: 26 state pairs, each
+with its own scramble bit, and with the enable and parity pairs 27 cells.
+ERR_INJECT numbers the new bits as SEL 18 to 22 (count), 23 (answer) and 24
+and 25 (tile served last). The late change uses bit 4 of the words-left
+field, which the frozen design never sets, as the flag of a holder that
+waits for credit.
 
 With every tile saturated, upstream always ready and credit never short,
 each tile turn of *w* words is followed by an answer of at least *w* words,
