@@ -234,12 +234,12 @@ the mean arrival.
 Tile budgets
 ------------
 
-The tile's own constraints give its ports 6.0 ns (``dc_*``) or 6.25 ns
-(others) outside, against the tile's register nearest its mean arrival. The
-table below gives what the top actually leaves the tile. It comes from the
-top's timing at ss_100C_1v60 in ``func``, with r11's extracted parasitics,
-5% OCV and the tile as its timing model. For each tile pin the delay outside
-is counted from the clock edge at the tile's ``clk`` pin:
+Each tile is signed off against the port budgets of *RSU Periphery
+Specification*, section Tile port budgets, counted from the tile's register
+nearest its mean clock arrival. ``make tile-budgets`` (``make checks``)
+compares them with what the routed top actually leaves each tile pin, from
+the hand-off's constraint sessions at ss_100C_1v60. For each tile pin the
+delay outside is counted from the clock edge at the tile's ``clk`` pin:
 
 * input, max: the latest data arrival at the pin minus the earliest clock
   arrival at ``clk``,
@@ -249,12 +249,16 @@ is counted from the clock edge at the tile's ``clk`` pin:
 * output, min: the earliest clock arrival + hold uncertainty - the latest
   hold required time at the pin.
 
-Each row is the worst of the pins of a port on all four tiles. No credit is
-taken for the clock path that launch and capture share. The tile's own
-constraints are measured in the same way on the tile alone, with their
-6.0 or 6.25 ns and the tile's own clock arrival, so that the two columns
-compare directly. A margin below zero means that the top uses more than the
-tile was signed off with.
+Each figure is the worst of the pins of a port on all four tiles. No credit
+is taken for the clock path that launch and capture share. The tile's own
+constraints are measured in the same way on the tile alone, so that the two
+compare directly, and the check fails on a margin below zero.
+
+The budgets were set from the figures below, which r11's top left the tiles
+(``func``, r11's extracted parasitics, 5% OCV, the tile as its timing model),
+against the tile's constraints of that time (6.0 or 6.25 ns outside, minimum
+0 ns). A margin below zero is where the top needed more than the tile was
+signed off with.
 
 .. list-table::
    :header-rows: 1
@@ -361,20 +365,16 @@ and 25.354 / -0.764 ns (``scan_out``) against the tile's 30.192 / 2.436 ns
 and 24.808 / -2.436 ns, so ``scan_out`` is 0.546 ns over on the max side
 and ``scan_in`` 0.709 ns under on the min side.
 
-Three kinds of miss show. The top's ``dc_valid``, ``dc_ready`` and
-``stat_rdata`` paths are longer than the tile assumed, by up to 0.58 ns.
+Three kinds of miss showed. The top's ``dc_valid``, ``dc_ready`` and
+``stat_rdata`` paths were longer than the tile assumed, by up to 0.58 ns.
 The top's scan ports carry the func budget of 6.25 ns straight to the tiles,
-so ``scan_in`` and ``scan_out`` miss by 1.3 and 3.0 ns in ``func``, where
-they carry no data. And on the hold side the top's registers launch data
-into the tiles up to 0.95 ns earlier than the tile's minimum delay of 0 ns
-assumed, because the top's tree clocks its own registers and the tiles'
-registers at nearly the same time. The tile's internal slack covers all
-three in r11, as the flat timing across both levels shows: +1.608 ns setup
-into the tiles and +1.662 ns out of them at ss_100C_1v60, and +0.011 ns hold
-into the tiles at ff_n40C_1v95. That hold margin is the thinnest figure at
-the boundary. If you change the top's clock tree or the tile, time the tile
-with these budgets in place of its own port delays, or run the flat timing
-again.
+so ``scan_in`` and ``scan_out`` missed by 1.3 and 3.0 ns in ``func``, where
+they carry no data. And on the hold side the top's registers launched data
+into the tiles up to 0.95 ns earlier than the tile's minimum of 0 ns,
+because the top's tree clocks its own registers and the tiles' registers at
+nearly the same time. The present budgets cover each of these figures by
+about 0.3 ns. If you change the top's clock tree or the tile, run ``make
+tile-budgets`` and the flat timing again.
 
 Scan
 ====
@@ -405,7 +405,7 @@ top took 24 s and 53 s with ``-j4``; those of the tile and of r24's top
 took about four minutes with ``-j3`` at commit a625214. The latest views
 are those of the tile and of r35f's top, built with ``make -j3 handoff-as-built HANDOFF_VIEWS="rsu_tile
 rsu_top"`` at commit 518196b (the flat netlist links the top with four
-tiles and 324,707 leaf instances); the tile budgets above are still r11's.
+tiles and 324,707 leaf instances); the tile budgets above are r11's.
 
 .. list-table::
    :header-rows: 1

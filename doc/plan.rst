@@ -807,6 +807,51 @@ east output register fit one 11.5 ns cycle because they share the merge
 column. The crossing of the band, about 3.7 mm, always starts and ends in a
 register and carries nothing else in its cycle.
 
+Tile port budgets
+-----------------
+
+Each tile is hardened against port budgets that the top must keep. They
+count from the tile's register nearest its mean clock arrival and give what
+the top leaves each tile pin, about 0.3 ns beyond the figures that the top
+has needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Outside, max (ns)
+     - Outside, min (ns)
+     - Reason
+   * - ``dc_valid``, ``dc_addr``, ``dc_ready``
+     - 6.5
+     - -1.0 in, 0 out
+     - the top's 5.0 ns, its port buffer, the drop to the north face and
+       the offset between the two levels' mean arrivals
+   * - ``pkt_*``, ``cfg_*``, ``bc``, ``rst_n``, ``tile_id``
+     - 6.25
+     - -1.0 in, 0 out
+     - half the cycle for the top's logic
+   * - ``stat_rdata``
+     - 7.25
+     - 0
+     - the top's read mux of the four tiles beside the register block
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 7.9 in, 9.6 out
+     - -1.0 in, 0 out
+     - no data in this mode, but the top passes its 6.25 ns to them
+   * - Every port in ``shift``
+     - 27.5 in, 28.5 out
+     - -1.0 in, 0 out
+     - the top's 25 ns, the route from the south edge and the top's chain
+       ends
+
+An input may change 1.0 ns before the tile's mean arrival, because the top
+clocks its own registers and the tiles' registers at about the same time.
+``make tile-budgets`` measures what the routed top leaves each tile pin and
+compares it with the tile's own constraints, measured in the same way on
+the tile alone. It fails where the top needs a later maximum or an earlier
+minimum than the tile was signed off with.
+
 SRAM read path
 --------------
 
@@ -1031,7 +1076,8 @@ Targets
      - sign-off drop analysis
    * - Port budgets of the tile and flat timing across both levels
      - met with extracted parasitics
-     - tile sign-off, own flat timing script
+     - tile sign-off against its budgets, own scripts for the top's figures
+       against them (``make tile-budgets``) and for flat timing
    * - Late change
      - upstream gets at least half of the downstream cycles with every tile
        saturated
