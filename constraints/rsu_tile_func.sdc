@@ -6,9 +6,10 @@
 # north face and the offset between the two levels' mean clock arrivals.
 # Ports that face the top's own logic get 6.25 ns, half the cycle, and
 # stat_rdata 7.25 ns, because the top's read mux of the four tiles sits
-# beside the register block. Every input may change 1.0 ns before the
-# tile's mean clock arrival, since the top clocks its own registers and the
-# tiles' registers at about the same time. scan_in and scan_out carry no
+# beside the register block. An input that a register of the top drives
+# may change 0.25 ns before the tile's mean clock arrival, the spread that
+# the top's tree keeps between its registers and the tiles' registers.
+# The dc_* inputs pass only the top's port buffers and keep 0 ns. scan_in and scan_out carry no
 # data in this mode, but the top passes its own 6.25 ns budget to them. The
 # strap tile_id is tied at the top and is timed like the others, so it
 # needs no exception.
@@ -51,7 +52,7 @@ set outside [at_mean_arrival clk]
 
 # Double columns
 set_input_delay {*}$outside -max 6.5 [get_ports {dc_valid dc_addr}]
-set_input_delay {*}$outside -min -1.0 [get_ports {dc_valid dc_addr}]
+set_input_delay {*}$outside -min 0.0 [get_ports {dc_valid dc_addr}]
 set_output_delay {*}$outside -max 6.5 [get_ports dc_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports dc_ready]
 
@@ -59,20 +60,20 @@ set_output_delay {*}$outside -min 0.0 [get_ports dc_ready]
 set_output_delay {*}$outside -max 6.25 [get_ports {pkt_data pkt_valid pkt_header}]
 set_output_delay {*}$outside -min 0.0 [get_ports {pkt_data pkt_valid pkt_header}]
 set_input_delay {*}$outside -max 6.25 [get_ports pkt_ready]
-set_input_delay {*}$outside -min -1.0 [get_ports pkt_ready]
+set_input_delay {*}$outside -min -0.25 [get_ports pkt_ready]
 
 # Configuration and status
 set_input_delay {*}$outside -max 6.25 [get_ports cfg_*]
-set_input_delay {*}$outside -min -1.0 [get_ports cfg_*]
+set_input_delay {*}$outside -min -0.25 [get_ports cfg_*]
 set_output_delay {*}$outside -max 7.25 [get_ports stat_rdata]
 set_output_delay {*}$outside -min 0.0 [get_ports stat_rdata]
 
 # Reset, bunch crossing and strap
 set_input_delay {*}$outside -max 6.25 [get_ports {rst_n bc tile_id}]
-set_input_delay {*}$outside -min -1.0 [get_ports {rst_n bc tile_id}]
+set_input_delay {*}$outside -min -0.25 [get_ports {rst_n bc tile_id}]
 
 # Scan ports
 set_input_delay {*}$outside -max 7.9 [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min -1.0 [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min -0.25 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 9.6 [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]

@@ -2,7 +2,7 @@
 
 # Every port gets the top's 25 ns plus 2.5 ns for the longest route between
 # the top's south edge and the tile's faces, and scan_out 1.0 ns more for
-# the top's chain ends. Inputs may change 1.0 ns before the tile's mean
+# the top's chain ends. scan_in may change 0.25 ns before the tile's mean
 # clock arrival, as in the functional mode.
 
 # Shift clock
@@ -35,6 +35,7 @@ set outside [at_mean_arrival clk]
 
 # Every port
 set_input_delay {*}$outside -max 27.5 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min -1.0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min -0.25 [get_ports scan_in]
 set_output_delay {*}$outside -max 28.5 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -372,8 +372,11 @@ so ``scan_in`` and ``scan_out`` missed by 1.3 and 3.0 ns in ``func``, where
 they carry no data. And on the hold side the top's registers launched data
 into the tiles up to 0.95 ns earlier than the tile's minimum of 0 ns,
 because the top's tree clocks its own registers and the tiles' registers at
-nearly the same time. The present budgets cover each of these figures by
-about 0.3 ns. If you change the top's clock tree or the tile, run ``make
+nearly the same time. The present budgets cover the maximum figures by
+about 0.3 ns. On the minimum side they allow 0.25 ns for inputs that the
+top's registers drive and none for ``dc_*``, because the top's tree now
+balances the tiles' registers against its own (*RSU Periphery
+Specification*, section Tile port budgets). If you change the top's clock tree or the tile, run ``make
 tile-budgets`` and the flat timing again.
 
 Scan

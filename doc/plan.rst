@@ -824,12 +824,16 @@ has needed.
      - Reason
    * - ``dc_valid``, ``dc_addr``, ``dc_ready``
      - 6.5
-     - -1.0 in, 0 out
+     - 0
      - the top's 5.0 ns, its port buffer, the drop to the north face and
        the offset between the two levels' mean arrivals
-   * - ``pkt_*``, ``cfg_*``, ``bc``, ``rst_n``, ``tile_id``
+   * - ``pkt_ready``, ``cfg_*``, ``bc``, ``rst_n``, ``tile_id``
      - 6.25
-     - -1.0 in, 0 out
+     - -0.25
+     - half the cycle for the top's logic
+   * - ``pkt_data``, ``pkt_valid``, ``pkt_header``
+     - 6.25
+     - 0
      - half the cycle for the top's logic
    * - ``stat_rdata``
      - 7.25
@@ -837,16 +841,24 @@ has needed.
      - the top's read mux of the four tiles beside the register block
    * - ``scan_in``, ``scan_out`` in ``func``
      - 7.9 in, 9.6 out
-     - -1.0 in, 0 out
+     - -0.25 in, 0 out
      - no data in this mode, but the top passes its 6.25 ns to them
    * - Every port in ``shift``
      - 27.5 in, 28.5 out
-     - -1.0 in, 0 out
+     - -0.25 for ``scan_in``, 0 for the others
      - the top's 25 ns, the route from the south edge and the top's chain
        ends
 
-An input may change 1.0 ns before the tile's mean arrival, because the top
-clocks its own registers and the tiles' registers at about the same time.
+An input that a register of the top drives may change 0.25 ns before the
+tile's mean arrival, the spread that the top's tree keeps between its
+registers and the tiles' registers (r35f: -0.109 to +0.260 ns at ss,
+-0.008 to +0.185 ns at tt). The ``dc_*`` inputs pass only the top's port
+buffers and keep 0 ns. r11's top, whose tree balanced the tiles on placement
+estimates alone, launched ``dc_addr`` 0.945 ns early, but a tile hardened
+against that no longer routes: with -1.0 ns on every input its hold repair
+after the clock tree found 3,578 endpoints short, added 14% of area and
+still left -0.65 ns, with -0.5 ns its global route overflowed, and with
+-0.25 ns on every input its route after the antenna repair ended congested.
 ``make tile-budgets`` measures what the routed top leaves each tile pin and
 compares it with the tile's own constraints, measured in the same way on
 the tile alone. It fails where the top needs a later maximum or an earlier

@@ -23,7 +23,7 @@ sdc = ["constraints/rsu_tile_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-1.0, 6.25]
+input_ns = [0.0, 6.25]
 output_ns = [0.0, 6.25]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
@@ -31,8 +31,15 @@ load_ff = 20
 [[timing.port]]
 name = "dc_*"
 modes = ["func"]
-input_ns = [-1.0, 6.5]
+input_ns = [0.0, 6.5]
 output_ns = [0.0, 6.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["pkt_ready", "cfg_*", "bc*", "rst_n", "tile_id*"]
+modes = ["func"]
+input_ns = [-0.25, 6.25]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
@@ -46,7 +53,7 @@ load_ff = 20
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-1.0, 7.9]
+input_ns = [-0.25, 7.9]
 output_ns = [0.0, 9.6]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
@@ -54,8 +61,15 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-1.0, 27.5]
+input_ns = [0.0, 27.5]
 output_ns = [0.0, 28.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.25, 27.5]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
