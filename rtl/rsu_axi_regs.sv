@@ -103,6 +103,9 @@ module rsu_axi_regs (
   // Core side
   engine_state_t engine_q;
   logic          done_q;
+  logic          engine_write_q;
+  logic [1:0]    engine_tile_q;
+  logic [3:0]    engine_strobe_q;
   logic [31:0]   read_data_q;
   logic [3:0]    cfg_valid_q;
   logic          cfg_write_q;
@@ -170,22 +173,34 @@ module rsu_axi_regs (
             bus_state_q <= BUS_GRANT_READ;
           end
         end
+        // Take the request only if its valids are still high with the
+        // readies. A master that starts a register reset drops the valids at
+        // once, but the reset reaches this state two edges later through its
+        // port register.
         BUS_GRANT_WRITE: begin
           awready_q <= 1'b0;
           wready_q <= 1'b0;
-          request_q <= 1'b1;
-          request_write_q <= 1'b1;
-          request_address_q <= s_axi_awaddr[11:2];
-          request_data_q <= s_axi_wdata;
-          request_strobe_q <= s_axi_wstrb;
-          bus_state_q <= BUS_ACCESS;
+          if (s_axi_awvalid && s_axi_wvalid) begin
+            request_q <= 1'b1;
+            request_write_q <= 1'b1;
+            request_address_q <= s_axi_awaddr[11:2];
+            request_data_q <= s_axi_wdata;
+            request_strobe_q <= s_axi_wstrb;
+            bus_state_q <= BUS_ACCESS;
+          end else begin
+            bus_state_q <= BUS_IDLE;
+          end
         end
         BUS_GRANT_READ: begin
           arready_q <= 1'b0;
-          request_q <= 1'b1;
-          request_write_q <= 1'b0;
-          request_address_q <= s_axi_araddr[11:2];
-          bus_state_q <= BUS_ACCESS;
+          if (s_axi_arvalid) begin
+            request_q <= 1'b1;
+            request_write_q <= 1'b0;
+            request_address_q <= s_axi_araddr[11:2];
+            bus_state_q <= BUS_ACCESS;
+          end else begin
+            bus_state_q <= BUS_IDLE;
+          end
         end
         BUS_ACCESS: begin
           if (caught_q || done_q) begin
@@ -234,8 +249,8 @@ module rsu_axi_regs (
   // Decode the request. Tile registers sit at 0x100 to 0x17F.
   assign tile_access = request_address_q[9:5] == 5'b00010;
   assign tile_index = request_address_q[4:3];
-  assign byte_mask = {{8{request_strobe_q[3]}}, {8{request_strobe_q[2]}}, {8{request_strobe_q[1]}}, {8{request_strobe_q[0]}}};
-  assign tile_old = stat_rdata[tile_index];
+  assign byte_mask = {{8{engine_strobe_q[3]}}, {8{engine_strobe_q[2]}}, {8{engine_strobe_q[1]}}, {8{engine_strobe_q[0]}}};
+  assign tile_old = stat_rdata[engine_tile_q];
 
   // Act once per request, in a cycle with the phase high, so the register
   // clock side sees the result at its next edge.
@@ -243,7 +258,9 @@ module rsu_axi_regs (
   assign top_write = start & ~tile_access & request_write_q;
 
   // Core access engine. A tile write reads the old value first, because the
-  // tile has no byte strobes.
+  // tile has no byte strobes. The engine keeps its own copy of the request
+  // and holds the write data on cfg_wdata from the read strobe, so a write
+  // that a register reset drops from the slave is still carried out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_q <= ENGINE_IDLE;
@@ -253,6 +270,9 @@ module rsu_axi_regs (
       cfg_wdata_q <= '0;
       read_data_q <= '0;
       done_q <= 1'b0;
+      engine_write_q <= 1'b0;
+      engine_tile_q <= '0;
+      engine_strobe_q <= '0;
     end else begin
       case (engine_q)
         ENGINE_IDLE: begin
@@ -260,6 +280,10 @@ module rsu_axi_regs (
             cfg_valid_q[tile_index] <= 1'b1;
             cfg_write_q <= 1'b0;
             cfg_addr_q <= request_address_q[2:0];
+            cfg_wdata_q <= request_data_q;
+            engine_write_q <= request_write_q;
+            engine_tile_q <= tile_index;
+            engine_strobe_q <= request_strobe_q;
             engine_q <= ENGINE_TILE_READ_1;
           end else if (start) begin
             read_data_q <= top_read_value;
@@ -274,10 +298,10 @@ module rsu_axi_regs (
           engine_q <= ENGINE_TILE_READ_3;
         end
         ENGINE_TILE_READ_3: begin
-          if (request_q && request_write_q) begin
-            cfg_valid_q[tile_index] <= 1'b1;
+          if (engine_write_q) begin
+            cfg_valid_q[engine_tile_q] <= 1'b1;
             cfg_write_q <= 1'b1;
-            cfg_wdata_q <= (tile_old & ~byte_mask) | (request_data_q & byte_mask);
+            cfg_wdata_q <= (tile_old & ~byte_mask) | (cfg_wdata_q & byte_mask);
             engine_q <= ENGINE_TILE_WRITE;
           end else begin
             read_data_q <= tile_old;
