@@ -42,3 +42,10 @@ set route_antenna_allow_congestion 1
 # Send repair cells that land where no row lies to the nearest row before
 # legalization (a wire repeater of r37's fix session went 188 um)
 set rowless_to_nearest_row 1
+
+# Let every global route of the route stage end congested. In r42 the first
+# one ended with 891 overflowed gcells, 694 of them on met5, east of the
+# last SRAM among the ring merge's nets and its clock root, and stopped the
+# stage (GRT-0116). The detailed part routes again from scratch, and the
+# detailed router resolves what is left.
+set global_route_options {-allow_congestion}
