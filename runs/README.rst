@@ -691,3 +691,69 @@ beside this file give the cause and the fix.
      - 0
      - 181,040
      - r39_eco_wires
+   * - r42a
+     - tile
+     - new RTL, -1.0 ns minimum on every input; tree stage's hold repair
+       left -0.651 ns at 69% utilization, stopped in the route stage
+     - -0.610
+     - -102.219
+     - -0.635
+     - \-
+     - \-
+     - 223,115
+     - r42_rebuild
+   * - r42b
+     - tile
+     - -0.5 ns minimum on every input; route stage stopped by its first
+       global route (``GRT-0116``)
+     - +0.014
+     - 0
+     - +0.046
+     - 235
+     - \-
+     - 210,367
+     - r42_rebuild
+   * - r42c
+     - tile
+     - -0.25 ns minimum on every input; route stage stopped after the
+       antenna repair (``GRT-0232``)
+     - +0.518
+     - 0
+     - +0.046
+     - 0
+     - \-
+     - 203,156
+     - r42_rebuild
+   * - r42
+     - tile
+     - -0.25 ns minimum on inputs from the top's registers, 0 on
+       ``dc_*``; SIGNOFF PASS (29 checks)
+     - +0.420
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 199,649
+     - r42_rebuild
+   * - r42
+     - top
+     - floorplan to the route stage by make on r42's tile
+     - -0.175
+     - -0.175
+     - \-
+     - 0
+     - \-
+     - 2,960,117
+     - r42_rebuild
+   * - r42
+     - top, late change
+     - first global route of the route stage: 891 overflowed gcells, 694
+       on met5 (``GRT-0116``); rerun from the tree stage with congested
+       global routes allowed
+     - \-
+     - \-
+     - \-
+     - 891
+     - \-
+     - 2,942,648
+     - r42_rebuild
