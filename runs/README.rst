@@ -700,7 +700,7 @@ beside this file give the cause and the fix.
      - -0.635
      - \-
      - \-
-     - 223,115
+     - \-
      - r42_rebuild
    * - r42b
      - tile
@@ -711,7 +711,7 @@ beside this file give the cause and the fix.
      - +0.046
      - 235
      - \-
-     - 210,367
+     - \-
      - r42_rebuild
    * - r42c
      - tile
@@ -722,7 +722,7 @@ beside this file give the cause and the fix.
      - +0.046
      - 0
      - \-
-     - 203,156
+     - \-
      - r42_rebuild
    * - r42
      - tile
@@ -743,7 +743,7 @@ beside this file give the cause and the fix.
      - \-
      - 0
      - \-
-     - 2,960,117
+     - \-
      - r42_rebuild
    * - r42
      - top, late change
@@ -755,5 +755,5 @@ beside this file give the cause and the fix.
      - \-
      - 891
      - \-
-     - 2,942,648
+     - \-
      - r42_rebuild
