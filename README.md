@@ -19,51 +19,46 @@ packet and elastic buffers, ring merge, checker, AXI4-Lite register block).
 
 ## Targets and results
 
-The tile's figures come from run r16a, which built it from scratch at
-commit c4caeeb on a new build machine and signed it off again with the
-figures of its first sign-off (r06); `signoff run --release` passed on it
-at commit 6ca2d25. The top's figures come from run r35f, signed off with
-SIGNOFF PASS at commit e3ea773 (the run with `--record` that renewed
-`runs/signoff.csv`, then `--release`, see Release 1.0), with `make -k
-checks` passing on it: r35's placement, clock tree and global route by
-make at commit dce795e, the route stage's detailed part by hand with the
-recipe's command, the repair stage by make, and the repair stage's fix
-and last fast sessions (commit e3ea773) by hand with the recipe's
-environment on r35's last slew session, then the finish stage by make
-(`runs/r35_top_signoff.rst`, `runs/r34_top_rebuild.rst`). A clean `make
-signoff` of commit cde84f2, which builds the same stages in the same
-order, rebuilt the tile and r35f's top byte for byte (databases and
-netlists), signed both off again with the same figures and passed the own
-checks. SRAM timing and power rest on the kit's
-typical-only view, so every figure that involves an SRAM is an estimate.
+The tile's figures come from run r42, which built it from scratch on the
+present RTL and port budgets (commit 59be88f) and signed it off with SIGNOFF
+PASS (`runs/r42_rebuild.rst`). The top's figures come from run r35f (frozen
+top, SIGNOFF PASS at commit e3ea773, `runs/r35_top_signoff.rst`) and the
+late change's from r41 (SIGNOFF PASS at commit 68cf038,
+`runs/r39_eco_wires.rst`). Both tops were built from the RTL before commits
+673b97f and 6bb3949, which mend four faults (a hit lost in the packer, two
+register-slave faults at a register reset, and a checker enable that one
+stuck net could turn off), so their figures no longer describe the sources:
+both tops are being laid out again in r42 and are not signed off on the
+present RTL. SRAM timing and power rest on the kit's typical-only view, so
+every figure that involves an SRAM is an estimate.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.654 ns; top +0.082 ns | r16a, r35f |
-| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.049 ns; top +0.215 ns at ss, +0.085 ns at tt, +0.031 ns at ff | r16a, r35f |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.420 ns; top +0.082 ns | r42, r35f |
+| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.033 ns; top +0.215 ns at ss, +0.085 ns at tt, +0.031 ns at ff | r42, r35f |
 | Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner: setup +0.082 ns at ss, hold +0.025 ns at ff (shift); into the tiles +1.060 ns setup at ss and +0.025 ns hold at ff | r35f |
-| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.178 ns; top 0.434 ns at ss, 0.223 ns at tt, 0.147 ns at ff | r16a, r35f |
+| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.190 ns; top 0.434 ns at ss, 0.223 ns at tt, 0.147 ns at ff | r42, r35f |
 | Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers -0.109 to +0.260 ns from the top's mean at ss, -0.008 to +0.185 ns at tt | r35f |
-| Clock-pin slew at tt | at most 150 ps | tile 109 ps; top 99 ps | r16a, r35f |
-| Slew at ss and tt, capacitance | at most 0.75 ns | both levels pass; top worst 0.680 ns at ss (an SRAM address pin) | r16a, r35f |
+| Clock-pin slew at tt | at most 150 ps | tile 107 ps; top 99 ps | r42, r35f |
+| Slew at ss and tt, capacitance | at most 0.75 ns | both levels pass; top worst 0.680 ns at ss (an SRAM address pin) | r42, r35f |
 | Scan shift | 50 ns; every chain in order | top +20.36 ns setup in shift at ss; chains of both levels shift in order on the final netlists: 4 of up to 948 registers in the tile, the top's own 4 of up to 531 (its 20 scan ports include the tiles' 16) | r35f |
 | Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille); the gate-level runs of both final netlists pass | bench workload, r35f |
 | Hits lost | 0 | 0 | bench workload |
 | West-to-east pass-through without contention | at most 3 cycles | 3 edges for 2- and 16-word packets | bench link |
-| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.997% VDD, 1.976% VSS; sum 2.005% VDD, 1.984% VSS (own check) | r16a, r35f |
+| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.997% VDD, 1.976% VSS; sum 2.005% VDD, 1.984% VSS (own check, r16a's tile) | r42, r35f |
 | Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r35f |
-| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r16a, r35f |
-| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,972 placed (tile 15,245, top 16,992); 47,031 logic cells at both levels | r16a, r35f |
+| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r42, r35f |
+| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,004 placed (tile 15,253, top 16,992); 47,031 logic cells at both levels (r16a's tile) | r42, r35f |
 | Column FIFO depth | 1 to 3 | 2 | r01 |
-| Scan chains | at most about 1,000 registers | tile 948, top 531 | r16a, r35f |
-| DRC, LVS, antennas | clean | clean at both levels | r16a, r35f |
-| Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r16a, r35f |
-| Power (workload) | reported | tile 16.39 mW; top 131.74 mW with the four tiles | r16a, r35f |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | r16a, r35f |
+| Scan chains | at most about 1,000 registers | tile 948, top 531 | r42, r35f |
+| DRC, LVS, antennas | clean | clean at both levels | r42, r35f |
+| Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r42, r35f |
+| Power (workload) | reported | tile 16.33 mW; top 131.74 mW with the four tiles (r16a's) | r42, r35f |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; the tops' (r35f, r41) were on the earlier RTL, and r42's tops are not yet signed off | r42, r35f |
 
-The size is above the estimates at both levels. The tile places 15,245
-cells against about 14,000, because scan, the clock tree and the
-resizer's buffers add some 4,700 cells to its 10,565 logic cells. The top
+The size is above the estimates at both levels. The tile places 15,253
+cells (r42) against about 14,000, because scan, the clock tree and the
+resizer's buffers add some 5,100 cells to its 10,163 logic cells. The top
 places 16,992 cells (r35f) against about 11,000, because its logic is
 spread along a 3.9 mm strip. Of r19's 16,726 cells (taps aside), 6,842 are logic,
 6,905 are data buffers on the wires between the SRAM row, the channel and
@@ -72,138 +67,67 @@ diodes.
 
 ## Status
 
-The tile is signed off with SIGNOFF PASS in r16a (and `--release`), the
-frozen top with SIGNOFF PASS in r35f at commit e3ea773, and the own checks
-pass on r35f (`make -k checks`: scan shift of every chain, flat timing in
-both modes at every corner, the tiles' port registers against the top's
-mean, the summed static drop). At commit a5289ed the tile and the frozen
-top were built again by make in the release clone's build (the repair
-stage and the finish ran again, since the repair stage's script had
-changed): the frozen top's final database equals r35f's byte for byte, and
-sign-off gave SIGNOFF PASS for both with r35f's figures
-(`runs/r39_eco_wires.rst`). The late change's top is signed off with
-SIGNOFF PASS in r41 at commit 68cf038 (30 checks passed, bench goals among
-them: upstream 500 and the smallest tile 125 permille; setup +0.047 ns at
-ss, hold +0.031 ns, static drop 1.817% on VDD). `signoff/pending` is
-empty. The RTL is frozen (specification, section RTL freeze).
+The RTL changed after the last sign-off of the tops. Commits 673b97f and
+6bb3949 mend four faults: the packer folded a hit into a map bit that was
+already set when a later readout had the same 8-bit bc, the register slave
+lost a tile write whose handshake had completed when a register reset
+followed, it performed a write that was never taken when the master
+withdrew its valids as the reset began, and one stuck net inside the
+two-rail checker could turn checking off unseen. The same change set the
+tile's port budgets from the top's figures (minimums included), added the
+own check `make tile-budgets`, and completed the content stamps.
 
-The figures of this README come from the runs named in its tables: the
-frozen top's from r35f (recorded at commit 518196b), which the clean run of
-commit cde84f2 rebuilt byte for byte, the late change's from r41 at commit
-68cf038 (`runs/r39_eco_wires.rst`), and the release bars from commit
-6a3b6db. Since commit cde84f2 the flow has changed for the late change
-only, each change gated to it: its own layout from the frozen floorplan
-(903878d), its split buffers in filler gaps (d9afa2e), 17 met4 supply straps
-in the channels between the SRAMs (6e0bd15), antenna rounds allowed to end
-congested and rowless repair cells sent to the nearest row (5604d05), and
-two wires sessions after the fix session (a5289ed, 9d97008, 68cf038). Other
-commits change no database: GDS written with zero dates (b4346a2), and
-extraction and streaming rerun on content instead of dates (a9e16b7),
-repair threads pinned by make (5bcd227).
+The tile is signed off on the present RTL and budgets with SIGNOFF PASS in
+r42 (29 checks; setup +0.420 ns, hold +0.033 ns). The frozen top and the
+late change's top are not signed off on the present RTL. Their last
+sign-offs (r35f, r41) were on the earlier RTL, and r42 lays both out
+again: at this commit the frozen top was in its repair stage and the late
+change's top in its route stage, after its first global route had stopped
+the stage with 891 overflowed gcells (`runs/r42_rebuild.rst`). The bench on
+RTL passes at both levels. `signoff/pending` is empty, because the rows
+would name checks that cannot run until the tops are built.
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
 - protocol models of the backbone and the merge pipeline (`make model`)
-- RTL of both levels at full size, `COL_FIFO_DEPTH` = 2, frozen
-- bench on RTL at both levels: 7 runs pass, goals met, mutants 30 of 30
-  and 20 of 20 at the top, coverage 99.3% of lines and 98.8% of branches
-  (coverage runs in CI); the frozen design's upstream share in the
-  workload is 236 permille
-- the tile routed to GDS and signed off: SIGNOFF PASS (r16a, and again at
-  commit a5289ed)
-- the frozen top routed to GDS and signed off: SIGNOFF PASS (r35f, and
-  again at commit a5289ed on a byte-equal rebuild), setup +0.082 ns at ss,
-  hold +0.031 ns at ff, no slew or capacitance pin over the limits, clk
-  port registers within 0.434 ns of their mean, static drop 1.997%, power
-  131.74 mW (`runs/r35_top_signoff.rst`)
-- own checks on r35f's final netlists: flat timing passes in both modes at
-  every corner, the tiles' column registers sit within 0.5 ns of the top's
-  mean at every corner, every scan chain of both levels shifts in order,
-  the summed drop is 2.005% against 3%
-- the flow's timing of the routed top matches sign-off's (r12, and r39's
-  wires session read sign-off's setup to the picosecond), and the routed
-  repair (`make repair`) reroutes only the nets that it changes
-- hand-off views of the tile and of r35f's top (`make -j3
-  handoff-as-built HANDOFF_VIEWS="rsu_tile rsu_top"`, commit 518196b):
-  GDS, LEF, Liberty at three corners each written in a session of its
-  own, netlists including the flat one (four tiles, 324,707 leaf
-  instances), SPEF per corner, SDC per mode and the tile's port budgets
-- a clean `make signoff` (commit cde84f2, 6 threads, an empty build
-  folder) rebuilt the tile and the top byte for byte equal to r35f's
-  databases and netlists, gave SIGNOFF PASS for both and passed `make -k
-  checks`; its late-change step was that commit's edit of the frozen
-  database, stopped on purpose (`runs/r35_top_signoff.rst`, A clean build)
-- the late change: its review rows, RTL, bench and model as a patch in
-  `eco/`; on the patched RTL the bench passes with upstream at 500 and the
-  smallest tile at 125 permille, mutants and coverage pass
-- the late change's top built to GDS by `make eco` and signed off:
-  SIGNOFF PASS in r41 at commit 68cf038 (the stages up to the route stage
-  from r38's build by their content stamps, the repair stage and the
-  finish by make), setup +0.047 ns at ss, hold +0.031 ns, no slew or
-  capacitance pin over the limits, clk port registers within 0.387 ns of
-  their mean, static drop 1.817% on VDD, power 132.56 mW, upstream share
-  500 and smallest tile 125 permille (`runs/r39_eco_wires.rst`); its own
-  checks pass on it (`make -k checks-eco` targets with the built files
-  held: scan shift of every chain, flat timing in both modes at every
-  corner, the tiles' column registers within 0.195 ns of the top's mean
-  at ss, the summed drop 1.825% against 3%, macro places), and its
-  hand-off views built from it (`make -j2 handoff-as-built
-  HANDOFF_VIEWS=rsu_top_eco`: GDS, LEF, Liberty at three corners, netlists
-  including the flat one, SPEF per corner, SDC per mode, tile budgets)
+- RTL of both levels at full size, `COL_FIFO_DEPTH` = 2
+- bench on RTL at both levels, with directed tests of the four faults above
+- the tile routed to GDS and signed off on the present RTL: SIGNOFF PASS
+  (r42)
+- the flow's content stamps: synthesis hashes only the part of the design
+  JSON that it reads and the RTL's content, the late change's stages the
+  frozen top's settings file, and the repair stage the shift SDC
 
 Open:
-- release 1.0 has not been made (see below)
-- small margins on r35f: static drop 1.997% against 2% at the top, clk
-  port registers 0.434 ns from their mean against 0.5 ns, hold +0.031 ns
-  at ff (+0.025 ns into the tiles in flat timing)
-- the repair stage's fix session keeps port registers near the mean with a
-  clock delay cell on two checker rail registers and by moving three
-  registers one level up the tree (`runs/r35_top_signoff.rst`); before
-  it, r35's repair stage left them up to 0.72 ns from the mean (r35a)
-- the repair stage on the late change's top splits slow nets by rules
-  read off its layout (split buffers in filler gaps, then along the routed
-  wire); its sessions before the wires sessions time new nets without
-  wires, so their slew estimate misses long detours, and the wires
-  sessions judge ss alone (`runs/r39_eco_wires.rst`)
-- the late change's top routes slowly: in r38 its route stage's detailed
-  routing took 2,547 s and the antenna rounds after it 4,791 s, and its
-  repair stage's first session 39 to 57 minutes
+- sign-off of the frozen top and of the late change's top on the present
+  RTL (r42 in progress); the own checks on them (scan shift, flat timing,
+  port registers across the levels, summed drop, macro places, and the new
+  `make tile-budgets`) have not run on r42
+- the tile's minimum input delays are -0.25 ns for inputs that the top's
+  registers drive and 0 ns for `dc_*`, less than the 0.945 ns early that
+  r11's top launched `dc_addr`: tile builds at -1.0, -0.5 and -0.25 ns on
+  every input did not route (`runs/r42_rebuild.rst`); whether r42's tops
+  keep the budgets is for `make tile-budgets` to show
+- the hand-off views and Release 1.0 wait for the tops' sign-off
+- from r35f and r41, to be judged again on r42: small margins on the
+  frozen top (static drop 1.997% against 2%, clk port registers 0.434 ns
+  from their mean against 0.5 ns, hold +0.031 ns), a repair stage that
+  splits slow nets by rules read off the layout and whose wires sessions
+  judge ss alone, and the late change's slow route stage (r38: detailed
+  routing 2,547 s, antenna rounds 4,791 s)
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
 verdict SIGNOFF PASS counts as signed off.
 
 ## Release 1.0
 
-Release 1.0 has not been made, because `make signoff` from a clean
-checkout has not finished after the last change. All three configurations
-now pass sign-off on their own builds (the tile r16a, the frozen top r35f,
-the late change's top r41). A fresh clone was started at commit 5bcd227
-with an empty build folder (`make finish NUM_THREADS=6`, the tile and the
-frozen top), and moved to commit 68cf038, which changes the repair stage's
-script alone, while the frozen top was still in the route stage. It is to
-be completed by `make signoff` in the same folder, which then builds the
-late change's top and signs off all three; the stages that it finished
-stand by their content stamps. `signoff run --release` gave SIGNOFF PASS
-on the tile (29 checks passed) and on r35f's top (31 checks passed,
-`record` among them) at commit 6a3b6db, as it had at commits 6ca2d25 and
-518196b. `signoff run --release` on r41 gave SIGNOFF PASS for the late
-change's configuration at commit 15a47ba (31 checks passed, `record` among
-them), on its build from content stamps rather than a clean one. The table
-gives the frozen top beside the late change's top.
-
-| Target | Frozen top (r35f) | Late change's top (r41) |
-|---|---|---|
-| Setup at ss | +0.082 ns | +0.047 ns |
-| Hold, worst | +0.031 ns | +0.031 ns |
-| clk port registers from their mean at ss (at most 0.5 ns) | 0.434 ns | 0.387 ns |
-| Slew over 0.75 ns at ss | 0 pins | 0 pins |
-| Capacitance over the limit at ss | 0 pins | 0 pins |
-| Power | 131.74 mW | 132.56 mW |
-| Static drop, VDD (at most 2%) | 1.997% | 1.817% |
-| Bench upstream share | 236 permille | 500 permille |
-| Bench smallest tile share | not measured | 125 permille (goal 125) |
-| Flat timing, port registers across the levels, summed drop (own checks) | pass | pass |
-| Sign-off | SIGNOFF PASS (r35f) | SIGNOFF PASS (r41) |
+Release 1.0 has not been made. It needs `make signoff` from a clean
+checkout to give SIGNOFF PASS for the tile, the frozen top and the late
+change's top on the present RTL, and `signoff run --release` on each. Of
+these, the tile's sign-off passed on r42; the tops' are open (see Status).
+The earlier releases of the tops' configurations (`--release` on r35f at
+commit 6a3b6db and on r41 at commit 15a47ba) were on the RTL before commit
+673b97f.
 
 ## Building and testing
 
@@ -224,7 +148,7 @@ simulation, and ends with a line `N passed, N failed`.
 | `make eco` | the late change's top: patches a copy of the sources with `eco/`, synthesizes it and lays it out anew from the frozen floorplan with the top's own stages (`build/rsu_top_eco/`) |
 | `make eco-edit` | the late change as an edit of the frozen top's routed database (`build/rsu_top_eco/6_eco.odb`); its detailed routing does not converge |
 | `make signoff` | from a clean checkout: the tile, then the frozen top and the late change's top side by side, to GDS; then the sign-off command on all three and the own checks on both tops. The layout stages use fixed thread counts (6, and 8 for the late change's repair stage), so that they repeat exactly; NUM_THREADS sets extraction, timing and sign-off |
-| `make checks`, `make checks-eco` | own checks on the top or on the late change's top: scan shift, flat timing, port-register skew, IR sum; for the late change's top also its macros against the frozen top's places (`make macro-places`) |
+| `make checks`, `make checks-eco` | own checks on the top or on the late change's top: scan shift, flat timing, port-register skew, IR sum, the top's delays at the tile pins against the tile's budgets (`make tile-budgets`); for the late change's top also its macros against the frozen top's places (`make macro-places`) |
 | `make xcheck`, `make checker-codes`, `make checker-codes-idle` | four-state control outputs after reset; code inputs of every checker cell over the workload, and over its first 20 cycles out of reset |
 | `make checks-fault`, `make checker-codes-idle-fault`, `make assertions-fault` | each own check run once on a broken input, where it must fail |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
