@@ -212,7 +212,7 @@ tile-budgets: $(foreach mode,$(BUDGET_MODES),$(HANDOFF)/rsu_tile/rsu_tile_$(mode
 # maximum and expect that group to fail
 tile-budgets-fault: $(HANDOFF)/rsu_tile/rsu_tile_func.sdc scripts/tile_budgets/tile_budgets.tcl
 	mkdir -p $(CHECKS)/tile_budgets_fault
-	awk '/^handoff: own constraints func ports, dc_valid input/ {$$8 = sprintf("%.3f", $$8 + 0.5)} \
+	awk '/^handoff: own constraints func ports, dc_valid input/ {$$9 = sprintf("%.3f", $$9 + 0.5)} \
 	  {sub(/^handoff: own constraints/, "handoff: fault"); print}' \
 	  $(call budget_log,rsu_tile,func) > $(CHECKS)/tile_budgets_fault/top.log
 	grep 'dc_valid input' $(CHECKS)/tile_budgets_fault/top.log
