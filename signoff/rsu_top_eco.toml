@@ -109,3 +109,36 @@ min = 500
 [[goal]]
 figure = "bench_tile_min_permille"
 min = 124
+
+# Stuck nets on the checker's enable path, each planted in a copy of the
+# RTL. With checking on, or when the checker test turns it off, each gives
+# noncodes or the wrong alternation, so the checker test must fail.
+[[fault]]
+name = "true_rail_select_stuck_0"
+build = 'sed -i "s/check_t ? node/0 ? node/" build/rsu_top_eco/src/rtl/rsu_trc_checker.sv'
+fails = "bench:run/test=checker"
+
+[[fault]]
+name = "true_rail_select_stuck_1"
+build = 'sed -i "s/check_t ? node/1 ? node/" build/rsu_top_eco/src/rtl/rsu_trc_checker.sv'
+fails = "bench:run/test=checker"
+
+[[fault]]
+name = "false_rail_select_stuck_0"
+build = 'sed -i "s/check_f ? phase/0 ? phase/" build/rsu_top_eco/src/rtl/rsu_trc_checker.sv'
+fails = "bench:run/test=checker"
+
+[[fault]]
+name = "false_rail_select_stuck_1"
+build = 'sed -i "s/check_f ? phase/1 ? phase/" build/rsu_top_eco/src/rtl/rsu_trc_checker.sv'
+fails = "bench:run/test=checker"
+
+[[fault]]
+name = "enable_leaf_0_stuck_0"
+build = 'sed -i "s/enable_leaf\[0\] = .*;/enable_leaf[0] = 0;/" build/rsu_top_eco/src/rtl/rsu_trc_checker.sv'
+fails = "bench:run/test=checker"
+
+[[fault]]
+name = "enable_leaf_1_stuck_1"
+build = 'sed -i "s/enable_leaf\[1\] = .*;/enable_leaf[1] = 1;/" build/rsu_top_eco/src/rtl/rsu_trc_checker.sv'
+fails = "bench:run/test=checker"

@@ -8,6 +8,9 @@
   int axi_reset_trigger;
   int axi_take_limit;
   int axi_response_wait;
+  int axi_register_reset_after;
+  int axi_withdraw;
+  logic [31:0] axi_withdraw_data;
 
   task automatic axi_idle();
     s_axi_awaddr = '0;
@@ -33,6 +36,43 @@
       reset_core_now(CORE_RESET_CYCLES);
     else
       core_reset_at = cycle + delay;
+  endfunction
+
+  // Drop the valids and readies and leave the address and data lines as they are.
+  task automatic axi_release_valids();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // A register reset set off by the access itself. With axi_withdraw set, the master asserts it
+  // at the tick a ready is first seen, which follows the edge at which the slave raised it, drops
+  // the valids there and, for axi_withdraw 2, puts axi_withdraw_data on the write data lines.
+  function automatic void withdraw_on_ready();
+    if (axi_withdraw == 0)
+      return;
+    reset_register_now();
+    $display("registers: valids withdrawn and s_axi_aresetn asserted after the edge at which the slave raised its ready, cycle %0d",
+             cycle);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (axi_withdraw == 2)
+      s_axi_wdata = axi_withdraw_data;
+    axi_withdraw = 0;
+  endfunction
+
+  // With axi_register_reset_after set, a register reset follows the handshake edge H of the
+  // access. It is sampled from edge H + 1 + 2 N, where N is that count of active edges.
+  function automatic void register_reset_after_handshake();
+    if (axi_register_reset_after < 0)
+      return;
+    register_reset_at = cycle + 1 + 2 * axi_register_reset_after;
+    $display("registers: handshake at edge %0d, s_axi_aresetn low from the tick after edge %0d", cycle,
+             cycle + 2 * axi_register_reset_after);
+    axi_register_reset_after = -1;
   endfunction
 
   // request to the master process and its result
@@ -118,8 +158,10 @@
         axi_write_first_response = cycle;
       if (s_axi_rvalid && !read_done && axi_read_first_response < 0)
         axi_read_first_response = cycle;
-      if ((s_axi_awready && s_axi_awvalid) || (s_axi_arready && s_axi_arvalid))
+      if ((s_axi_awready && s_axi_awvalid) || (s_axi_arready && s_axi_arvalid)) begin
         reset_on_access(1'b0);
+        withdraw_on_ready();
+      end
 
       // A reg_clk edge follows every tick at which reg_phase reads 1, so the handshakes are
       // judged there and the channel signals change only on the tick after.
@@ -184,8 +226,10 @@
         edges_presented++;
         if (axi_take_limit > 0 && edges_presented >= axi_take_limit && !(address_done && data_done && read_accepted))
           model.fail($sformatf("access presented after a reset not taken within %0d reg_clk cycles", axi_take_limit));
-        if ((address_done && data_done && !write_was_accepted) || (read_accepted && !read_was_accepted))
+        if ((address_done && data_done && !write_was_accepted) || (read_accepted && !read_was_accepted)) begin
           reset_on_access(1'b1);
+          register_reset_after_handshake();
+        end
       end
 
       step();
@@ -204,10 +248,11 @@
       if (read_done)
         s_axi_rready = 1'b0;
 
-      // A register reset ends the access without a response.
+      // A register reset ends the access without a response. The master drops its valids and
+      // leaves the other lines, which the slave must ignore.
       if (!s_axi_aresetn) begin
         axi_aborted = 1'b1;
-        axi_idle();
+        axi_release_valids();
         axi_take_limit = 0;
         return;
       end

@@ -62,25 +62,42 @@ package rsu_model_pkg;
     longint accepted;
   } hit_t;
 
-  // Pack one readout by the packer's rule, for a column that starts idle with an empty FIFO
-  // and a readout that arrives one hit a cycle.
-  function automatic void pack_readout(input int column, input logic [7:0] bc, input int addresses[$],
+  // Pack the entries of one column in FIFO order. An entry joins the open word when it carries
+  // the word's BC and lies above the last address taken and at most 6 above the base. This holds
+  // where each entry heads the FIFO when the packer looks for it, as in a stalled tile.
+  function automatic void pack_entries(input int column, input int addresses[$], input logic [7:0] bcs[$],
                                        output logic [31:0] words[$]);
     int index;
     words.delete();
     index = 0;
     while (index < addresses.size()) begin
       int base;
+      int last;
+      logic [7:0] bc;
       logic [5:0] map;
       base = addresses[index];
+      last = base;
+      bc = bcs[index];
       map = '0;
       index++;
-      while (index < addresses.size() && addresses[index] > base && addresses[index] <= base + 6) begin
+      while (index < addresses.size() && bcs[index] == bc && addresses[index] > last && addresses[index] <= base + 6)
+      begin
         map[addresses[index] - base - 1] = 1'b1;
+        last = addresses[index];
         index++;
       end
       words.push_back(cluster_word(bc, 2'(column / TILE_COLUMNS), 6'(column % TILE_COLUMNS), 10'(base), map));
     end
+  endfunction
+
+  // Pack one readout, for a column that starts idle with an empty FIFO and a readout that arrives
+  // one hit a cycle.
+  function automatic void pack_readout(input int column, input logic [7:0] bc, input int addresses[$],
+                                       output logic [31:0] words[$]);
+    logic [7:0] bcs[$];
+    foreach (addresses[index])
+      bcs.push_back(bc);
+    pack_entries(column, addresses, bcs, words);
   endfunction
 
   class rsu_model;

@@ -148,6 +148,10 @@ package rsu_neighbour_pkg;
     int chance;
     int most_hits;
     bit allowed[COLUMNS];
+    bit paced[COLUMNS];
+    logic [7:0] paced_bc;
+    longint long_waits;
+    longint repeated_waits;
     bit presenting[COLUMNS];
     logic [9:0] address[COLUMNS];
     logic [7:0] readout_bc[COLUMNS];
@@ -155,6 +159,7 @@ package rsu_neighbour_pkg;
     int pending[COLUMNS][$];
     int scripted[COLUMNS][$];
     longint started[COLUMNS];
+    logic [7:0] previous_bc[COLUMNS];
     longint taken[COLUMNS];
     longint last_taken[COLUMNS];
     longint readouts;
@@ -172,8 +177,13 @@ package rsu_neighbour_pkg;
       chance = 64;
       most_hits = 6;
       readouts = 0;
+      paced_bc = '0;
+      long_waits = 0;
+      repeated_waits = 0;
       for (int column = 0; column < COLUMNS; column++) begin
         allowed[column] = 1'b1;
+        paced[column] = 1'b0;
+        previous_bc[column] = '0;
         presenting[column] = 1'b0;
         readout_bc[column] = '0;
         quiet[column] = 1;
@@ -217,6 +227,17 @@ package rsu_neighbour_pkg;
       end
     endfunction
 
+    // Paced readout: one or two hits low in the column, started only at paced_bc, so that the
+    // next readout of the column carries the BC of this one.
+    function void paced_readout(int column);
+      int count = $urandom_range(2, 1);
+      int next = $urandom_range(7);
+      for (int index = 0; index < count; index++) begin
+        pending[column].push_back(next);
+        next += $urandom_range(3, 1);
+      end
+    endfunction
+
     function void tick(logic [COLUMNS-1:0] ready, logic [7:0] bc, output logic [COLUMNS-1:0] valid,
                        output logic [10*COLUMNS-1:0] addresses);
       for (int column = 0; column < COLUMNS; column++) begin
@@ -229,11 +250,16 @@ package rsu_neighbour_pkg;
             if (scripted[column].size() > 0)
               void'(scripted[column].pop_front());
           end
+          else if (enabled && allowed[column] && paced[column]) begin
+            if (bc == paced_bc)
+              paced_readout(column);
+          end
           else if (enabled && allowed[column] && $urandom_range(1023) < chance)
             random_readout(column);
           if (pending[column].size() > 0) begin
             presenting[column] = 1'b1;
             address[column] = 10'(pending[column].pop_front());
+            previous_bc[column] = readout_bc[column];
             readout_bc[column] = bc;
             started[column] = model.cycle;
             readouts++;
@@ -245,6 +271,12 @@ package rsu_neighbour_pkg;
 
         // take the handshake of this cycle
         if (presenting[column] && ready[column]) begin
+          // count readouts that waited for room behind a full column FIFO
+          if (last_taken[column] < started[column] && model.cycle - started[column] >= 500) begin
+            long_waits++;
+            if (readout_bc[column] == previous_bc[column] && taken[column] > 0)
+              repeated_waits++;
+          end
           model.accept_hit(column, address[column], readout_bc[column]);
           taken[column]++;
           last_taken[column] = model.cycle;

@@ -137,7 +137,10 @@ module rsu_top_tb;
   bit ready_allowed;
   longint ready_forbidden_from;
   bit rail_check;
+  bit rail_off;
+  logic [1:0] rail_expected;
   longint rail_from;
+  bit stuck_window;
   longint hit_at;
   int hit_column;
   int hit_address;
@@ -311,6 +314,7 @@ module rsu_top_tb;
     matrix.halt();
     ready_allowed = 1'b0;
     ready_forbidden_from = cycle + 2;
+    rail_off = 1'b0;
   endfunction
 
   // Assert rst_n at once, so that it is sampled at the coming edge.
@@ -319,6 +323,16 @@ module rsu_top_tb;
     rst_n = 1'b0;
     rst_driven[0] = 1'b0;
     core_reset_left = length - 1;
+  endfunction
+
+  // Assert s_axi_aresetn at once for the minimum length, so that it is sampled at the coming edge.
+  function automatic void reset_register_now();
+    if (s_axi_aresetn) begin
+      register_reset_cycle = cycle;
+      register_reset_edges = 0;
+    end
+    s_axi_aresetn = 1'b0;
+    register_reset_left = REGISTER_RESET_CYCLES - 1;
   endfunction
 
   // The edge after tick n is edge n, so tick n shows the state after edge n - 1. The reset values
@@ -340,14 +354,16 @@ module rsu_top_tb;
     else if (cycle >= 3 && reg_phase == phase_before)
       model.fail($sformatf("reg_phase stays %0d for two cycles", reg_phase));
 
-    // check output, {reg_phase, not reg_phase} of the cycle before when all is well
+    // check output, {reg_phase, not reg_phase} of the cycle before with checking on and the
+    // opposite alternation with checking off
+    rail_expected = rail_off ? {!phase_before, phase_before} : {phase_before, !phase_before};
     if (in_core_reset(cycle)) begin
       if (check_rail != 2'b10)
         model.fail($sformatf("check_rail %02b in core reset, expected 10", check_rail));
     end
-    else if (rail_check && cycle >= rail_from && cycle >= 3 && check_rail != {phase_before, !phase_before})
-      model.fail($sformatf("check_rail %02b after reg_phase %0d, expected %02b", check_rail, phase_before,
-                           {phase_before, !phase_before}));
+    else if (rail_check && cycle >= rail_from && cycle >= 3 && check_rail != rail_expected)
+      model.fail($sformatf("check_rail %02b after reg_phase %0d with checking %s, expected %02b", check_rail,
+                           phase_before, rail_off ? "off" : "on", rail_expected));
   endfunction
 
   function automatic logic [AXI_OUTPUTS-1:0] axi_outputs();
@@ -551,7 +567,10 @@ module rsu_top_tb;
     ready_allowed = 1'b0;
     ready_forbidden_from = 2;
     rail_check = 1'b1;
+    rail_off = 1'b0;
+    rail_expected = 2'b10;
     rail_from = NEVER;
+    stuck_window = 1'b0;
     low_from = 2;
     low_until = NEVER;
     axi_last_active = NEVER - 1;
@@ -567,6 +586,9 @@ module rsu_top_tb;
     axi_write_accept_cycle = 0;
     axi_read_accept_cycle = 0;
     axi_reset_trigger = 0;
+    axi_register_reset_after = -1;
+    axi_withdraw = 0;
+    axi_withdraw_data = '0;
     axi_take_limit = 0;
     axi_response_wait = 0;
     core_reset_at = -1;

@@ -59,8 +59,10 @@
       steps(400);
     end
 
-    // Sparse packets from random sources, so that the token passes between every pair of them.
     drain();
+    slow_end_cap();
+
+    // Sparse packets from random sources, so that the token passes between every pair of them.
     east.latency = 4;
     for (int packet = 0; packet < 300; packet++) begin
       int source = $urandom_range(TILES);
@@ -80,6 +82,39 @@
     foreach (model.handovers[from, to])
       if (from != to && model.handovers[from][to] == 0)
         model.fail($sformatf("stress traffic never passed the token from source %0d to source %0d", from, to));
+  endtask
+
+  // Hold the east credit until the tiles stall on full packet buffers, so that readouts wait about
+  // 512 cycles for room. Every fourth column starts its readouts only at BC 90, so its next
+  // readout carries the BC of the hits still held in its FIFO.
+  task automatic slow_end_cap();
+    longint waits_before = matrix.long_waits;
+    longint repeated_before = matrix.repeated_waits;
+    for (int column = 0; column < COLUMNS; column += 4)
+      matrix.paced[column] = 1'b1;
+    matrix.paced_bc = 8'h90;
+    matrix.enabled = 1'b1;
+    matrix.chance = 200;
+    matrix.most_hits = 1;
+    west.enabled = 1'b1;
+    west.full_rate = 1'b1;
+    west.min_length = 16;
+    west.max_length = 16;
+    east.latency = 4;
+    east.grant = 0;
+    $display("stress: slow end cap from cycle %0d, east credit held", cycle);
+    steps(3000);
+
+    $display("stress: east credit returned from cycle %0d", cycle);
+    east.grant = -1;
+    steps(600);
+    for (int column = 0; column < COLUMNS; column += 4)
+      matrix.paced[column] = 1'b0;
+    drain();
+    $display("stress: %0d readouts waited over 500 cycles for room, %0d of them behind hits of the same BC",
+             matrix.long_waits - waits_before, matrix.repeated_waits - repeated_before);
+    if (matrix.repeated_waits == repeated_before)
+      model.fail("the slow end cap left no readout waiting behind hits of its own BC");
   endtask
 
   // Resets alone and together, at minimum length, in mid-traffic and in both register clock phases.
@@ -492,6 +527,7 @@
     packing_sweep();
     cluster_rate();
     stalled_readout();
+    repeated_crossing();
     register_reset_in_traffic();
     drain();
     check_counters();
@@ -663,6 +699,124 @@
       $display("config: readout stalled from BC %02h kept it", start_bc);
   endtask
 
+  // Two readouts of column 192 with BC 90, 512 cycles apart, meet at the packer while tile 3 is
+  // stalled by its full packet buffer. The later hit at 12 must start a word of its own.
+  task automatic repeated_crossing();
+    int column = 3 * TILE_COLUMNS;
+    int first[$] = '{10, 12};
+    int second[$] = '{12};
+    int addresses[$];
+    logic [7:0] bcs[$];
+    logic [31:0] expected[$];
+    logic [31:0] seen[$];
+    longint first_start;
+    longint taken_before;
+    longint quiet;
+    int filler[$];
+    int waited;
+    set_masks(0, 64'h0);
+    set_masks(2, 64'h0);
+    drain();
+    captured.delete();
+    capture = 1'b1;
+
+    // Spend the east credit and fill tile 3's packet buffer behind it
+    east.grant = 0;
+    west.full_rate = 1'b1;
+    for (int packet = 0; packet < LINK_DEPTH / 16; packet++)
+      west.queue_packet(16);
+    for (int index = 0; index < 16; index++)
+      filler.push_back(7 * index);
+    $display("config: east credit held from cycle %0d, single-hit readouts in columns %0d to %0d", cycle, column + 1,
+             column + 4);
+
+    // Feed tile 3 until it takes no hit for 100 cycles
+    quiet = 0;
+    for (waited = 0; quiet < 100 && waited < 8000; waited++) begin
+      longint taken = 0;
+      longint taken_now = 0;
+      for (int offset = 1; offset <= 4; offset++) begin
+        taken += matrix.taken[column + offset];
+        if (!matrix.presenting[column + offset] && matrix.scripted[column + offset].size() == 0)
+          matrix.script(column + offset, filler);
+      end
+      step();
+      for (int offset = 1; offset <= 4; offset++)
+        taken_now += matrix.taken[column + offset];
+      quiet = taken_now == taken ? quiet + 1 : 0;
+    end
+    $display("config: tile 3 stalled at cycle %0d with %0d words sent east", cycle, east.outstanding);
+    if (waited >= 8000 || east.outstanding != LINK_DEPTH)
+      model.fail($sformatf("tile 3 did not stall behind the held east credit (%0d words sent)", east.outstanding));
+
+    // First readout in the first cycle of BC 90
+    while (!(phase_before && bc == 8'h8F))
+      step();
+    taken_before = matrix.taken[column];
+    matrix.script(column, first);
+    step();
+    first_start = matrix.started[column];
+    $display("config: readout of column %0d with addresses 10 and 12 from cycle %0d at BC %02h", column, first_start,
+             matrix.readout_bc[column]);
+    if (first_start != cycle || matrix.readout_bc[column] != 8'h90)
+      model.fail($sformatf("readout of column %0d started at cycle %0d with BC %02h, expected cycle %0d and BC 90",
+                           column, first_start, matrix.readout_bc[column], cycle));
+
+    // Second readout exactly 512 cycles later
+    while (cycle < first_start + 511)
+      step();
+    if (matrix.taken[column] - taken_before != 2 || dc_ready[column])
+      model.fail($sformatf("column %0d took %0d hits of its first readout and has dc_ready %0d, expected 2 and 0",
+                           column, matrix.taken[column] - taken_before, dc_ready[column]));
+    matrix.script(column, second);
+    step();
+    $display("config: readout of column %0d with address 12 from cycle %0d at BC %02h, waiting for room", column,
+             matrix.started[column], matrix.readout_bc[column]);
+    if (matrix.started[column] != first_start + 512 || matrix.readout_bc[column] != 8'h90)
+      model.fail($sformatf("second readout of column %0d started at cycle %0d with BC %02h, expected cycle %0d and BC 90",
+                           column, matrix.started[column], matrix.readout_bc[column], first_start + 512));
+
+    // Return the credit and drain
+    steps(20);
+    east.grant = -1;
+    drain();
+    capture = 1'b0;
+    west.full_rate = 1'b0;
+
+    // Compare the words of column 192 with the packing rule
+    addresses = {first, second};
+    bcs = '{8'h90, 8'h90, 8'h90};
+    pack_entries(column, addresses, bcs, expected);
+    column_words(column, seen);
+    if (seen != expected) begin
+      model.fail($sformatf("column %0d gave %0d cluster words for hits 10, 12 and 12 at BC 90, expected %0d", column,
+                           seen.size(), expected.size()));
+      foreach (expected[index])
+        $display("  expected %08h", expected[index]);
+      foreach (seen[index])
+        $display("  seen     %08h", seen[index]);
+    end
+    else
+      $display("config: column %0d gave %08h and %08h", column, seen[0], seen[1]);
+    set_masks(0, 64'h0000_0000_0000_0008);
+    set_masks(2, 64'h0000_0100_0000_0000);
+  endtask
+
+  // Cluster words of one column among the captured bb_e words, found by counting from each header
+  function automatic void column_words(int column, output logic [31:0] words[$]);
+    int index = 0;
+    words.delete();
+    while (index < captured.size()) begin
+      logic [31:0] header = captured[index];
+      int count = int'(header[27:24]);
+      bit own = header[23:16] == model.unit && int'(header[9:8]) == column / TILE_COLUMNS;
+      for (int word = 1; word <= count && index + word < captured.size(); word++)
+        if (own && int'(captured[index + word][21:16]) == column % TILE_COLUMNS)
+          words.push_back(captured[index + word]);
+      index += count + 1;
+    end
+  endfunction
+
   // A register reset in mid-traffic leaves the unit number, masks, run bit and check enable.
   task automatic register_reset_in_traffic();
     logic [31:0] data;
@@ -695,6 +849,7 @@
     rail_check = 1'b0;
     write_register(REG_CHECK_T, {31'h0, true_rail});
     write_register(REG_CHECK_F, {31'h0, false_rail});
+    rail_off = !true_rail && false_rail;
     expect_code($sformatf("enable pair %0d%0d", true_rail, false_rail));
     write_register(REG_STATUS, 32'h1);
     expect_register(REG_STATUS, 32'h0, 32'h1, "STATUS after clearing");
@@ -731,30 +886,104 @@
     steps(40);
     expect_register(REG_STATUS, 32'h0, 32'h1, "STATUS with a select but no enable");
 
-    // check off forces a valid code
+    // check off gives the opposite alternation, whatever the copies hold
     set_check(1'b0, 1'b1);
     write_register(REG_ERR_INJECT, 32'h109);
     steps(100);
     expect_register(REG_STATUS, 32'h0, 32'h1, "STATUS with checking off");
-    write_register(REG_ERR_INJECT, 32'h0);
 
-    // enable pair stuck at one value
+    // enable pair at one value with an error injected
     rail_check = 1'b0;
     write_register(REG_CHECK_T, 32'h1);
-    expect_noncode("CHECK_T and CHECK_F both 1");
-    expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS with both enable rails 1");
+    expect_noncode_half("CHECK_T and CHECK_F both 1 with an error injected");
     write_register(REG_CHECK_T, 32'h0);
     write_register(REG_CHECK_F, 32'h0);
+    expect_noncode_half("CHECK_T and CHECK_F both 0 with an error injected");
+    write_register(REG_ERR_INJECT, 32'h0);
+
+    // enable pair at one value
     write_register(REG_STATUS, 32'h1);
     expect_noncode("CHECK_T and CHECK_F both 0");
     expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS with both enable rails 0");
     write_register(REG_CHECK_T, 32'h1);
+    write_register(REG_CHECK_F, 32'h1);
+    write_register(REG_STATUS, 32'h1);
+    expect_noncode("CHECK_T and CHECK_F both 1");
+    expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS with both enable rails 1");
+    write_register(REG_CHECK_F, 32'h0);
+    rail_off = 1'b0;
     expect_code("enable pair restored");
     write_register(REG_STATUS, 32'h1);
     expect_register(REG_STATUS, 32'h0, 32'h1, "STATUS after clearing");
+
+    stuck_net_window();
     steps(100);
     drain();
     check_counters();
+  endtask
+
+  // Checking on with the copies agreeing, so every cycle must show the code of checking on. A
+  // stuck checker net held from outside the bench in this window must show as noncodes within a
+  // few cycles, at least in every second cycle, and set CHECK_ERR.
+  task automatic stuck_net_window();
+    int window = 32;
+    int noncodes = 0;
+    int wrong = 0;
+    int first = -1;
+    int run = 0;
+    int longest = 0;
+    logic [31:0] status;
+    rail_check = 1'b0;
+    stuck_window = 1'b1;
+    $display("checker: stuck-net window of %0d cycles from cycle %0d", window, cycle + 1);
+    for (int count = 1; count <= window; count++) begin
+      step();
+      if (check_rail == 2'b00 || check_rail == 2'b11) begin
+        noncodes++;
+        if (first < 0)
+          first = count;
+        run = 0;
+      end
+      else begin
+        if (check_rail != rail_expected)
+          wrong++;
+        if (first >= 0)
+          run++;
+        if (run > longest)
+          longest = run;
+      end
+    end
+    stuck_window = 1'b0;
+    read_register(REG_STATUS, status);
+    $display("checker: stuck-net window: %0d noncodes and %0d codes out of order in %0d cycles, first after %0d, at most %0d cycles in a row without one, CHECK_ERR %0d",
+             noncodes, wrong, window, first, longest, status[0]);
+    if (noncodes > 0 || wrong > 0 || status[0])
+      model.fail($sformatf("check_rail showed %0d noncodes and %0d codes out of order with checking on", noncodes,
+                           wrong));
+    else
+      $display("checker: stuck-net window clean");
+    write_register(REG_STATUS, 32'h1);
+    expect_code("after the stuck-net window");
+  endtask
+
+  // A noncode from four cycles after the write's response, then at least in every second cycle.
+  task automatic expect_noncode_half(string what);
+    int noncodes = 0;
+    bit code_before = 1'b0;
+    while (cycle < axi_write_first_response + 4)
+      step();
+    for (int count = 0; count < 24; count++) begin
+      bit code = check_rail == 2'b01 || check_rail == 2'b10;
+      if (code && code_before) begin
+        model.fail($sformatf("%s: check_rail %02b in two cycles in a row, expected a noncode in one of them", what,
+                             check_rail));
+        break;
+      end
+      noncodes += int'(!code);
+      code_before = code;
+      step();
+    end
+    $display("checker: %s, %0d noncodes in 24 cycles", what, noncodes);
   endtask
 
   // A noncode from four cycles after the write's response, then in every cycle.
@@ -794,6 +1023,8 @@
     unmapped();
     same_cycle();
     held_responses();
+    register_reset_after_write();
+    register_reset_before_handshake();
     configure(8'h21);
     clear_against_counts();
     mask_against_hit();
@@ -851,6 +1082,21 @@
     expect_register(tile_register(3, TILE_MASK_HI), 32'hFF00_0000, '1, "MASK_HI after strobe 1000");
     write_register(tile_register(1, TILE_MASK_LO), 32'h0);
     write_register(tile_register(3, TILE_MASK_HI), 32'h0);
+
+    // merge the unwritten bytes from the register written, not from the tile's last read
+    write_register(tile_register(1, TILE_MASK_HI), 32'hFFFF_FFFF);
+    expect_register(tile_register(1, TILE_MASK_HI), 32'hFFFF_FFFF, '1, "MASK_HI after all ones");
+    write_register(tile_register(1, TILE_MASK_LO), 32'h0000_0012, 4'b0001);
+    expect_register(tile_register(1, TILE_MASK_LO), 32'h0000_0012, '1, "MASK_LO after strobe 0001 behind a read of MASK_HI");
+    write_register(tile_register(1, TILE_MASK_LO), 32'h0);
+    write_register(tile_register(1, TILE_MASK_HI), 32'h0);
+
+    // merge behind a read of the other mask register of the tile
+    write_register(tile_register(2, TILE_MASK_LO), 32'h0000_00FF);
+    expect_register(tile_register(2, TILE_MASK_HI), 32'h0, '1, "MASK_HI before a write of MASK_LO");
+    write_register(tile_register(2, TILE_MASK_LO), 32'h5A00_0000, 4'b1000);
+    expect_register(tile_register(2, TILE_MASK_LO), 32'h5A00_00FF, '1, "MASK_LO after strobe 1000 behind a read of MASK_HI");
+    write_register(tile_register(2, TILE_MASK_LO), 32'h0);
   endtask
 
   task automatic unmapped();
@@ -918,6 +1164,86 @@
     axi_response_wait = 0;
     write_register(REG_UNIT, 32'h0);
     write_register(tile_register(3, TILE_MASK_LO), 32'h0);
+  endtask
+
+  // A register reset asserted right after the handshake edge H of a write, or one active edge
+  // later, and held for four active edges. The write was taken, so it is done.
+  task automatic register_reset_after_write();
+    logic [11:0] addresses[2];
+    logic [31:0] values[2];
+    addresses[0] = tile_register(0, TILE_MASK_LO);
+    addresses[1] = REG_UNIT;
+    values[0] = 32'h5A00_0000;
+    values[1] = 32'h0000_00A5;
+    foreach (addresses[index])
+      for (int after = 0; after < 2; after++) begin
+        logic [1:0] response;
+        write_register(addresses[index], 32'h0);
+        $display("registers: write of %08h to %03h with a register reset from edge H + %0d", values[index],
+                 addresses[index], 2 * after + 1);
+        axi_register_reset_after = after;
+        axi_write(addresses[index], values[index], 4'hF, response);
+        if (!axi_aborted)
+          model.fail($sformatf("write to %03h ended with response %02b before the register reset", addresses[index],
+                               response));
+        watch_responses();
+        expect_register(addresses[index], values[index], '1,
+                        $sformatf("after a write whose handshake came %0d active edges before the register reset",
+                                  after + 1));
+      end
+    write_register(tile_register(0, TILE_MASK_LO), 32'h0);
+    write_register(REG_UNIT, 32'h0);
+  endtask
+
+  // The master withdraws its valids and asserts the register reset after the edge at which the
+  // slave raised its readies, so no handshake took place. The write data lines keep their value
+  // or change to 77. Nothing may be written or answered.
+  task automatic register_reset_before_handshake();
+    for (int variant = 1; variant <= 2; variant++) begin
+      logic [31:0] data;
+      logic [1:0] response;
+      string lines = variant == 1 ? "held" : "changed to 00000077";
+      write_register(REG_UNIT, 32'h20);
+      $display("registers: write of 55 to UNIT withdrawn at its readies, data lines %s", lines);
+      axi_withdraw = variant;
+      axi_withdraw_data = 32'h77;
+      axi_write(REG_UNIT, 32'h55, 4'hF, response);
+      watch_responses();
+      expect_register(REG_UNIT, 32'h20, '1, "after a write withdrawn by a register reset");
+
+      $display("registers: write of 1 to CHECK_F withdrawn at its readies, data lines %s", lines);
+      axi_withdraw = variant;
+      axi_withdraw_data = 32'h77;
+      axi_write(REG_CHECK_F, 32'h1, 4'hF, response);
+      watch_responses();
+      steps(8);
+      expect_register(REG_CHECK_F, 32'h0, '1, "after a write withdrawn by a register reset");
+      expect_register(REG_STATUS, 32'h0, 32'h1, "STATUS after a write of CHECK_F withdrawn by a register reset");
+
+      $display("registers: read of UNIT withdrawn at its ready");
+      axi_withdraw = variant;
+      axi_read(REG_UNIT, data, response);
+      watch_responses();
+      expect_register(REG_UNIT, 32'h20, '1, "after a read withdrawn by a register reset");
+    end
+    write_register(REG_UNIT, 32'h0);
+  endtask
+
+  // No response may appear in the 16 cycles after the register reset.
+  task automatic watch_responses();
+    int after = 0;
+    if (s_axi_aresetn)
+      model.fail("the access ended without the register reset");
+    while (after < 16) begin
+      step();
+      if (s_axi_aresetn)
+        after++;
+      if (s_axi_aresetn && (s_axi_bvalid || s_axi_rvalid)) begin
+        model.fail($sformatf("response on the bus (bvalid %0d, rvalid %0d) after an access ended by a register reset",
+                             s_axi_bvalid, s_axi_rvalid));
+        break;
+      end
+    end
   endtask
 
   // Counters cleared while they count every cycle.
