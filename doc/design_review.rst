@@ -334,3 +334,62 @@ Late change). They run on a copy of the tree with the patch applied
      - No tile is locked out and the requirement's share for upstream is
        met. The specification states the per-unit shares as a limitation.
      - no test. No run measures the shares of the units in a segment.
+
+Faults found after the RTL freeze
+---------------------------------
+
+These faults were found in the frozen RTL by reading it against the
+specification. Each fix changed the RTL of both tops, and the packer's that
+of the tile, so all three levels were laid out again (r42).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Tile 3 stalls on east credit while column 192 holds addresses 10
+       and 12 of a readout at bc 144. Exactly 512 cycles later the column
+       takes address 12 again at bc 144. The packer joins it to the open
+       word and sets map bit 1 a second time, so the hit is counted in HITS
+       and appears in no cluster word.
+     - critical
+     - An entry joins an open word only if its address lies above the last
+       address taken into the word, so a repeated address starts a word of
+       its own.
+     - ``+test=config`` (repeated_crossing), ``+test=stress``
+       (slow_end_cap)
+   * - F2
+     - A write to tile 0's MASK_LO completes its handshake at active edge
+       *H* and the master asserts the register reset at *H*. The reset
+       clears the slave's request before the core engine's write step, so
+       the mask keeps its old value.
+     - serious
+     - The core engine keeps its own copy of the write flag, tile, strobes
+       and data from the step at which it starts.
+     - ``+test=registers`` (register_reset_after_write)
+   * - F3
+     - The master withdraws a write to UNIT, or to CHECK_F, and asserts the
+       register reset at the edge at which the slave raises its readies.
+       The slave takes the request two edges later anyway, and the core
+       writes it.
+     - serious
+     - The slave takes a request only at an edge where its valids and its
+       readies are both high.
+     - ``+test=registers`` (register_reset_before_handshake)
+   * - F4
+     - With checking on, one net that reduced the two enable rails to a
+       single select is stuck at checking off. ``check_rail`` then
+       alternates whatever the copies hold, and an injected error sets no
+       CHECK_ERR.
+     - serious
+     - Each enable rail selects one output rail, the off code is the
+       opposite alternation, and the enable pair and the copies' parity are
+       leaves of their own, so a stuck enable register, enable leaf or
+       rail select gives noncodes while checking is on.
+     - ``+test=checker``, ``make checker-codes`` (ten stuck nets), the
+       sign-off configurations' planted faults
