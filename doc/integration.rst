@@ -26,7 +26,7 @@ SRAM's typical-only model and is an estimate (see `SRAM model`_).
 Outline and abutment
 ====================
 
-The unit is a strip of 3,900 by 1,055.36 um (r11). Units abut with no gap,
+The unit is a strip of 3,900 by 1,058.08 um (r42). Units abut with no gap,
 so the east edge of unit *k* lies on the west edge of unit *k* + 1. The
 backbone pins sit at the same heights on both edges, level with the south
 strip, and each east pin meets the west pin of the neighbour at the same

@@ -699,8 +699,8 @@ Strip and bands
      - (3,900 - 3 x 40) / 4, with the channels between tiles at the 40 um
        limit
    * - Die height
-     - about 1,055 um
-     - tile (353.6 um) + channel (85 um) + SRAM (416.5 um) + south strip
+     - about 1,058 um
+     - tile (356.3 um) + channel (85 um) + SRAM (416.5 um) + south strip
        (166 um, 150 um raised until the SRAM's top edge suits the global
        router's cells), with the edge margins
    * - Channel

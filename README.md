@@ -46,7 +46,7 @@ every figure that involves an SRAM is an estimate.
 | Hits lost | 0 | 0 | bench workload |
 | West-to-east pass-through without contention | at most 3 cycles | 3 edges for 2- and 16-word packets | bench link |
 | Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.997% VDD, 1.976% VSS; sum 2.005% VDD, 1.984% VSS (own check, r16a's tile) | r42, r35f |
-| Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,055.36 um; tile 50% at floorplan; channels 30.36 um | r07, r35f |
+| Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,058.08 um; tile 50% at floorplan; channels 30.36 um | r42 |
 | Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r42, r35f |
 | Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,004 placed (tile 15,253, top 16,992); 47,031 logic cells at both levels (r16a's tile) | r42, r35f |
 | Column FIFO depth | 1 to 3 | 2 | r01 |
