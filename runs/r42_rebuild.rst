@@ -110,3 +110,17 @@ detailed router resolves the rest. Adding that setting changed the
 settings file that every stage's stamp hashes, so ``make`` synthesized
 the late change again and placed it again; the netlist came out with the
 same 7,428 cells, and the tree stage ran again from that placement.
+
+The rerun's global part then routed with the same overflow (891 gcells,
+694 on met5), and the clock balance on those routes ran away: its first
+pass found a group 1.2 to 1.6 ns later than the ungated registers and the
+tiles (latest 7.322 ns against 6.077 and 5.747 ns, where the frozen top's
+first pass read 5.935, 5.622 and 5.472 ns), and four passes inserted 256
+balancing buffers and left the tiles at 8.187 ns against 7.534 ns for the
+ungated registers. The overflowed gcells lie at x 3,640 to 3,870 um and y
+100 to 300 um, over the south end of the last SRAM and the merge column,
+and the nets in them are the ring merge's data nets and the branches of
+its gated clock (``clknet_0_u_ring_merge`` and its leaves). At placement
+the late change's global route had no overflow (met5 3,054 against 2,888
+in the frozen top), so the overflow comes with its clock tree. The cause
+is not yet found, and the run was left to go on.
