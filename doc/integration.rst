@@ -406,7 +406,8 @@ handoff-as-built`` takes the layout files and the tile's flow views as they
 stand and runs no layout stage. The hand-off views of r11's tile and frozen
 top took 24 s and 53 s with ``-j4``; those of the tile and of r24's top
 took about four minutes with ``-j3`` at commit a625214. The latest views
-are those of the tile and of r35f's top, built with ``make -j3 handoff-as-built HANDOFF_VIEWS="rsu_tile
+are those of r16a's tile and of r35f's top, on the RTL before the four
+fault fixes of r42 (*Design Review*, F1 to F4), built with ``make -j3 handoff-as-built HANDOFF_VIEWS="rsu_tile
 rsu_top"`` at commit 518196b (the flat netlist links the top with four
 tiles and 324,707 leaf instances); the tile budgets above are r11's.
 
