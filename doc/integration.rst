@@ -538,9 +538,22 @@ Open misses
 
 .. note::
 
-   The frozen top passes sign-off in r35f and the late change's top in
-   r41; the entries below are what stays open for the unit as a whole.
+   The tile passes sign-off on the present RTL in r42. The frozen top
+   passed sign-off in r35f and the late change's top in r41, both on the
+   RTL before the four fault fixes (*Design Review*, F1 to F4), and both
+   are being laid out again in r42. The entries below are what stays open
+   for the unit as a whole.
 
+* Neither top is signed off on the present RTL. The figures below are
+  r35f's and r41's and will be measured again on r42's tops. In r42 the
+  late change's route stage met 891 overflowed gcells at its first global
+  route, east of the last SRAM, and its clock balance on those routes
+  added 256 buffers (``runs/r42_rebuild.rst``).
+* The tile budgets (*RSU Periphery Specification*, section Tile port
+  budgets) have not been measured on a routed top at the present RTL.
+  ``make tile-budgets`` does so once r42's tops are routed. Their minimums
+  (-0.25 ns, and 0 ns for ``dc_*``) are smaller than r11's top needed
+  (`Tile budgets`_), because the tile did not route at larger ones.
 * The late change's top passes sign-off in run r41 (SIGNOFF PASS at
   commit 68cf038, ``runs/r39_eco_wires.rst``), and its own checks pass
   there. Its margins: setup +0.047 ns at ss, hold +0.031 ns, the clk port
