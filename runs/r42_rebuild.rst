@@ -90,8 +90,41 @@ Frozen top
 Floorplan to the route stage by make. The route stage's global part met
 setup at +0.258 ns after the clock balance (82 balancing buffers); its
 detailed part took 1,310 s and its antenna rounds ended after 4,512 s, with
-setup at -0.175 ns on the global routes before the detailed route. The
-repair stage runs next.
+setup at -0.175 ns on the global routes before the detailed route.
+
+The repair stage (make) read the routed, extracted top far worse than the
+global routes had estimated. Its sessions' own lines, at ss unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before, setup / hold
+     - After, before rerouting
+   * - setup
+     - -4.043 / -0.821 ns, 122 slew, 4 capacitance pins
+     - -2.591 / +0.032 ns, 87 slew, 1 capacitance
+   * - slow
+     - -0.112 / +0.026 ns, 212 slew, 4 capacitance
+     - -0.099 / +0.036 ns, 69 slew, 0 capacitance
+   * - fast (ff)
+     - hold -0.074 ns
+     - hold +0.030 ns
+   * - shift (ff)
+     - hold +0.030 ns
+     - unchanged
+   * - slew
+     - \-
+     - -0.099 / +0.116 ns, 29 slew, 7 nets split
+   * - slew2
+     - \-
+     - -0.098 / +0.121 ns, 30 slew, 1 capacitance
+
+r35f's repair stage had ended its slew sessions with setup met. The fix
+session and the last fast session were running when this record was
+written, so the frozen top's final database, its sign-off and its own
+checks are not part of it. A setup miss of about 0.1 ns and 30 slew pins
+are what the fix session starts from.
 
 Late change's top
 -----------------

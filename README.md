@@ -81,9 +81,11 @@ The tile is signed off on the present RTL and budgets with SIGNOFF PASS in
 r42 (29 checks; setup +0.420 ns, hold +0.033 ns). The frozen top and the
 late change's top are not signed off on the present RTL. Their last
 sign-offs (r35f, r41) were on the earlier RTL, and r42 lays both out
-again: at this commit the frozen top was in its repair stage and the late
-change's top in its route stage, after its first global route had stopped
-the stage with 891 overflowed gcells (`runs/r42_rebuild.rst`). The bench on
+again: at this commit the frozen top was in its repair stage's fix session,
+with setup at -0.098 ns at ss and 30 slew pins after its slew sessions,
+and the late change's top in its route stage, whose first global route
+had 891 overflowed gcells and whose clock balance on those routes added
+256 buffers (`runs/r42_rebuild.rst`). The bench on
 RTL passes at both levels. `signoff/pending` is empty, because the rows
 would name checks that cannot run until the tops are built.
 
