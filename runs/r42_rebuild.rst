@@ -120,11 +120,24 @@ global routes had estimated. Its sessions' own lines, at ss unless named:
      - \-
      - -0.098 / +0.121 ns, 30 slew, 1 capacitance
 
-r35f's repair stage had ended its slew sessions with setup met. The fix
-session and the last fast session were running when this record was
-written, so the frozen top's final database, its sign-off and its own
-checks are not part of it. A setup miss of about 0.1 ns and 30 slew pins
-are what the fix session starts from.
+The fix session started from -0.103 ns, 63 slew and 2 capacitance pins,
+pulled in three port registers up to 0.915 ns late and delayed the clock
+of east_data registers 0.520 ns early; the last fast session found setup
++2.909 ns and hold -0.152 ns at ff and left hold at +0.030 ns. The finish
+stage and GDS followed. ``signoff run -j 8 signoff/rsu_top.toml --only
+slack,electrical`` on that database::
+
+   PASS  slack        36 of 36 items passed, 37 s
+   FAIL  electrical   13 of 19 items passed, 37 s
+         fail slew/func/ss_100C_1v60: 61 pins over; worst ANTENNA_1602/DIODE 1.725 ns (at most 0.75)
+         fail capacitance/func/ss_100C_1v60: 1 pins over; worst wire18151/X 202.1 fF (at most 181.3)
+         fail slew/func/tt_025C_1v80: 8 pins over; worst ANTENNA_1602/DIODE 1.056 ns (at most 0.75)
+   figures: setup_slack_ns=0.27289 hold_slack_ns=0.028071
+
+Setup (+0.273 ns) and hold (+0.028 ns) pass, but 61 pins at ss sit over
+the slew limit, the worst on antenna diodes, and one repeater drives
+202.1 fF. The other checks, the full sign-off and the own checks have not
+run on this database.
 
 Late change's top
 -----------------

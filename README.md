@@ -81,13 +81,16 @@ The tile is signed off on the present RTL and budgets with SIGNOFF PASS in
 r42 (29 checks; setup +0.420 ns, hold +0.033 ns). The frozen top and the
 late change's top are not signed off on the present RTL. Their last
 sign-offs (r35f, r41) were on the earlier RTL, and r42 lays both out
-again: at this commit the frozen top was in its repair stage's fix session,
-with setup at -0.098 ns at ss and 30 slew pins after its slew sessions,
-and the late change's top in its route stage, whose first global route
+again. The frozen top reached GDS in r42: sign-off's timing checks alone
+(`--only slack,electrical`) pass setup at +0.273 ns and hold at +0.028 ns
+but fail on 61 slew pins at ss (worst 1.725 ns on an antenna diode's net)
+and one capacitance pin (202.1 fF against 181.3 fF); the other checks have
+not run on it. The late change's top was at this commit in its route stage, whose first global route
 had 891 overflowed gcells and whose clock balance on those routes added
 256 buffers (`runs/r42_rebuild.rst`). The bench on
-RTL passes at both levels. `signoff/pending` is empty, because the rows
-would name checks that cannot run until the tops are built.
+RTL passes at both levels. `signoff/pending` lists the frozen top's
+electrical miss; the checks that cannot run until the tops' layouts are
+complete have no rows.
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
@@ -101,8 +104,9 @@ Closed:
   frozen top's settings file, and the repair stage the shift SDC
 
 Open:
-- sign-off of the frozen top and of the late change's top on the present
-  RTL (r42 in progress); the own checks on them (scan shift, flat timing,
+- sign-off of the frozen top (r42: 61 slew pins and one capacitance pin
+  over at ss, the rest not run) and of the late change's top (r42 in its
+  route stage) on the present RTL; the own checks on them (scan shift, flat timing,
   port registers across the levels, summed drop, macro places, and the new
   `make tile-budgets`) have not run on r42
 - the tile's minimum input delays are -0.25 ns for inputs that the top's
