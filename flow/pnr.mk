@@ -114,11 +114,11 @@ build/$(1)/6_repair.odb: build/$(1)/6_repair.inputs build/$(1)/5_route_ss_100C_1
 	  ODB=build/$(1)/6_repair_slew2.odb SPEF=build/$(1)/6_repair_slew2_ss_100C_1v60.spef)
 	$$(call run_stage,$(1),repair,6_repair_fix,STAGE_ROLES=slow REPAIR_STEPS=fix STAGE_INPUT=6_repair_slew2 \
 	  STAGE_OUTPUT=6_repair_fix)
-	$$(if $$(filter rsu_top_eco,$(1)),$$(repair_wires))
+	$$(call repair_wires,$(1))
 	$$(call run_stage,$(1),extract,$$(last_input)_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
 	  ODB=build/$(1)/$$(last_input).odb SPEF=build/$(1)/$$(last_input)_ff_n40C_1v95.spef)
 	$$(call run_stage,$(1),repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=$$(last_input) STAGE_OUTPUT=6_repair)
-build/$(1)/6_repair.odb: last_input = $(if $(filter rsu_top_eco,$(1)),6_repair_wires2,6_repair_fix)
+build/$(1)/6_repair.odb: last_input = 6_repair_wires2
 # Pin each top's repair threads to those of its signed-off build (r35f, r38)
 build/$(1)/6_repair.odb: export REPAIR_THREADS = $(if $(filter rsu_top_eco,$(1)),8,6)
 
@@ -139,18 +139,22 @@ build/$(1)/final.gds: build/$(1)/final.def build/$(1)/gds.inputs build/rsu_tile/
 	$$(call stream_gds,$(1),$$(KIT)/sky130_fd_sc_hd.tlef $$(KIT)/sky130_fd_sc_hd_merged.lef \
 	  $$(KIT)/$$(SRAM).lef build/rsu_tile/rsu_tile.lef,$$(CELL_GDS) $$(SRAM_VIEWS)/gds/$$(SRAM).gds build/rsu_tile/final.gds,rsu_top)
 endef
-# The late change's top splits the nets that the fix session leaves over
-# the slew or capacitance limit along their routed wires, at ss, before the
-# last fast session. A second such session takes the neighbours that the
-# first one's routing pushes over (r39: one SRAM output).
+# Each top splits the nets that the fix session leaves over the slew or
+# capacitance limit along their routed wires, at ss, before the last fast
+# session, and buffers short nets whose drivers have no stronger size. A
+# second such session takes the neighbours that the first one's routing
+# pushes over (r39: one SRAM output). The frozen top ran without them up to
+# r42, whose fix session left four long nets from repeaters in the south
+# strip to the merge column and two a222oi_1 outputs over the limit: 61
+# pins at ss in sign-off.
 define repair_wires
-$(call run_stage,rsu_top_eco,extract,6_repair_fix_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
-  ODB=build/rsu_top_eco/6_repair_fix.odb SPEF=build/rsu_top_eco/6_repair_fix_ss_100C_1v60.spef)
-$(call run_stage,rsu_top_eco,repair,6_repair_wires,STAGE_ROLES=slow REPAIR_STEPS=wires \
+$(call run_stage,$(1),extract,6_repair_fix_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+  ODB=build/$(1)/6_repair_fix.odb SPEF=build/$(1)/6_repair_fix_ss_100C_1v60.spef)
+$(call run_stage,$(1),repair,6_repair_wires,STAGE_ROLES=slow REPAIR_STEPS=wires \
   STAGE_INPUT=6_repair_fix STAGE_OUTPUT=6_repair_wires)
-$(call run_stage,rsu_top_eco,extract,6_repair_wires_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
-  ODB=build/rsu_top_eco/6_repair_wires.odb SPEF=build/rsu_top_eco/6_repair_wires_ss_100C_1v60.spef)
-$(call run_stage,rsu_top_eco,repair,6_repair_wires2,STAGE_ROLES=slow REPAIR_STEPS=wires \
+$(call run_stage,$(1),extract,6_repair_wires_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+  ODB=build/$(1)/6_repair_wires.odb SPEF=build/$(1)/6_repair_wires_ss_100C_1v60.spef)
+$(call run_stage,$(1),repair,6_repair_wires2,STAGE_ROLES=slow REPAIR_STEPS=wires \
   STAGE_INPUT=6_repair_wires STAGE_OUTPUT=6_repair_wires2)
 endef
 

@@ -203,6 +203,8 @@ proc move_onto_rows {insts} {
 # In the first session of r30 the split buffers in the merge column held
 # the detailed router at 79 violations for ten minutes a pass.
 set split_buffer sky130_fd_sc_hd__buf_8
+# Buffer put beside a driver that has no stronger size, for its loads
+set driver_buffer sky130_fd_sc_hd__buf_2
 set split_min_distance 100
 # Filler area in um2 that a split point needs within 15 um, about four
 # times a buf_8's
@@ -628,7 +630,7 @@ proc macro_outputs_over_limit {} {
 # in r39 a buffer a fifth of the way from an SRAM output lay under the next
 # output pin, whose rerouted wire then went over the limit in its turn.
 proc split_routed_nets {} {
-  global split_buffer dbu
+  global split_buffer driver_buffer dbu
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
@@ -745,9 +747,37 @@ proc split_routed_nets {} {
         set far $node
       }
     }
-    # Leave a short net over the slew limit to the driver's sizing
+    # Leave a short net over the slew limit to the driver's sizing, unless
+    # the driver has no stronger size: then put a small buffer beside the
+    # driver for all its loads. In r42 two a222oi_1 cells, of which the kit
+    # has no stronger size, drove 12 and 19 fF of short net at 0.84 and
+    # 1.17 ns at ss, and repair_design and the splits left both.
     set shortest [expr {$check eq "slew" ? 100 : 20}]
     if {$far eq "" || [dict get $reach $far] < $shortest * $dbu} {
+      set driver_master [[$driver_inst getMaster] getName]
+      if {$check eq "slew" && ![regexp {^sky130_fd_sc_hd__(clk)?buf_} $driver_master] &&
+          [regexp {^(.*)_[0-9]+$} $driver_master -> driver_base] &&
+          [llength [get_lib_cells -quiet */${driver_base}_*]] <= 1} {
+        set buffer [[ord::get_db] findMaster $driver_buffer]
+        lassign [$driver_inst getLocation] driver_x driver_y
+        foreach driver_reach {25 50} {
+          set location [free_gap_near $driver_x $driver_y [$buffer getWidth] [expr {2 * $site}] \
+            [expr {round($driver_reach * $dbu)}]]
+          if {$location ne ""} {
+            break
+          }
+        }
+        if {$location ne ""} {
+          lassign $location x y
+          insert_buffer -net $sta_net -load_pins [lmap load $loads {dict get $sta_pin $load}] \
+            -buffer_cell $driver_buffer -location [list $x $y] -buffer_name driver_split_$split \
+            -net_name driver_split_net_$split
+          puts [format "repair: %s over the slew limit, its %s driver has no stronger size: %s put at (%.0f, %.0f) um for %d loads" \
+            $name $driver_master $driver_buffer $x $y [llength $loads]]
+          incr split
+          continue
+        }
+      }
       puts "repair: $name over the $check limit left, its wire is shorter than $shortest um"
       continue
     }
