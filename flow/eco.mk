@@ -80,3 +80,6 @@ $(ECO)/6_eco.odb: $(ECO)/6_eco.inputs
 .PHONY: eco eco-edit
 eco: $(addprefix $(ECO)/,final.odb final.def final.gds final.png)
 eco-edit: $(ECO)/6_eco.odb
+
+# The late change's clock tree steps (flow/rsu_top_eco.cfg.tcl)
+$(ECO)/4_cts.inputs $(ECO)/5_route.inputs: flow/cts_top_eco.tcl

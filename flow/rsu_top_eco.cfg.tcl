@@ -49,3 +49,19 @@ set rowless_to_nearest_row 1
 # stage (GRT-0116). The detailed part routes again from scratch, and the
 # detailed router resolves what is left.
 set global_route_options {-allow_congestion}
+
+# Trim the tree stage's delay chains that overshoot once legalized
+# (flow/cts_top_eco.tcl). In r42 the merge's gated groups read up to
+# 6.414 ns against a 5.437 ns target after legalization; trimmed on that
+# placement, 12 buffers came out and the latest group read 5.981 ns.
+set clock_tree_steps flow/cts_top_eco.tcl
+
+# Balance the tree on the placement alone, not again on the route stage's
+# global routes. On r42's congested global routes (891 overflowed gcells,
+# at the south-east corner of the last SRAM, where the clock trunk to the
+# merge column runs) the merge column's north groups read 0.85 ns later
+# than on the placement, while the ungated registers and the tiles moved by
+# 0.04 to 0.10 ns. The balance took the late groups as its target, put 256
+# buffers in and stopped the stage (GRT-0232). The repair stage repairs hold
+# on the routed and extracted database.
+set route_clock_balance 0
