@@ -86,7 +86,11 @@ build/$(1)/5_route.odb: build/$(1)/5_route.inputs
 # session, 94 pins were over at ss against 59 estimated. A fix session
 # then mends what those leave: port registers clocked early or late, and
 # slow nets with no room on the line from driver to loads (r35), and a
-# last fast session repairs the hold that its clock delays cost.
+# fast session repairs the hold that its clock delays cost. A last slow
+# session splits the nets that that session's hold buffers drive over the
+# slew limit, which only adds delay to their paths: in a trial on r42's
+# frozen top, two dlygate4sd3_1 hold buffers drove scan inputs of the east
+# data register at 1.35 and 0.95 ns at ss.
 build/$(1)/6_repair.inputs: SETTINGS = $$(OPENROAD_VERSION)
 build/$(1)/6_repair.inputs: build/$(1)/5_route.odb flow/repair.tcl flow/extract.tcl flow/pnr.mk $$(call stage_scripts,$(1)) \
   constraints/rsu_top_shift.sdc
@@ -115,10 +119,13 @@ build/$(1)/6_repair.odb: build/$(1)/6_repair.inputs build/$(1)/5_route_ss_100C_1
 	$$(call run_stage,$(1),repair,6_repair_fix,STAGE_ROLES=slow REPAIR_STEPS=fix STAGE_INPUT=6_repair_slew2 \
 	  STAGE_OUTPUT=6_repair_fix)
 	$$(call repair_wires,$(1))
-	$$(call run_stage,$(1),extract,$$(last_input)_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
-	  ODB=build/$(1)/$$(last_input).odb SPEF=build/$(1)/$$(last_input)_ff_n40C_1v95.spef)
-	$$(call run_stage,$(1),repair,6_repair,STAGE_ROLES=fast STAGE_INPUT=$$(last_input) STAGE_OUTPUT=6_repair)
-build/$(1)/6_repair.odb: last_input = 6_repair_wires2
+	$$(call run_stage,$(1),extract,6_repair_wires2_ff_n40C_1v95_extract,CORNER=ff_n40C_1v95 \
+	  ODB=build/$(1)/6_repair_wires2.odb SPEF=build/$(1)/6_repair_wires2_ff_n40C_1v95.spef)
+	$$(call run_stage,$(1),repair,6_repair_hold,STAGE_ROLES=fast STAGE_INPUT=6_repair_wires2 STAGE_OUTPUT=6_repair_hold)
+	$$(call run_stage,$(1),extract,6_repair_hold_ss_100C_1v60_extract,CORNER=ss_100C_1v60 \
+	  ODB=build/$(1)/6_repair_hold.odb SPEF=build/$(1)/6_repair_hold_ss_100C_1v60.spef)
+	$$(call run_stage,$(1),repair,6_repair,STAGE_ROLES=slow REPAIR_STEPS=wires STAGE_INPUT=6_repair_hold \
+	  STAGE_OUTPUT=6_repair)
 # Pin each top's repair threads to those of its signed-off build (r35f, r38)
 build/$(1)/6_repair.odb: export REPAIR_THREADS = $(if $(filter rsu_top_eco,$(1)),8,6)
 
