@@ -65,3 +65,20 @@ set clock_tree_steps flow/cts_top_eco.tcl
 # buffers in and stopped the stage (GRT-0232). The repair stage repairs hold
 # on the routed and extracted database.
 set route_clock_balance 0
+
+# Let every global route of the late change's stages end congested, the
+# incremental ones too. The route stage opens its incremental route after
+# the global part's repairs without -allow_congestion (flow/route.tcl), and
+# in r43 that route, with the first global route's 1,001 overflowed gcells
+# still there, stopped the stage (GRT-0232). The repair stage already opens
+# its incremental routes with the option. Synthesis reads these settings
+# too, where no global router exists.
+if {[info commands ::global_route] ne "" && [info commands ::global_route_strict] eq ""} {
+  rename ::global_route ::global_route_strict
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::global_route_strict {*}$args
+  }
+}
