@@ -629,6 +629,20 @@ proc macro_outputs_over_limit {} {
 # as a gap of fillers has room for the split buffer. Not near the driver:
 # in r39 a buffer a fifth of the way from an SRAM output lay under the next
 # output pin, whose rerouted wire then went over the limit in its turn.
+# A clock net whose driver and loads are all clock buffers: a trunk of the
+# tree, which a buffer of the driver's own kind can split without moving
+# any register to another branch. In r43 the repeater at the south-east
+# corner of the last SRAM drove six leaf buffers of the merge column over
+# 291 fF of wire, at 0.81 ns at ss.
+proc is_clock_trunk {net} {
+  foreach iterm [$net getITerms] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc split_routed_nets {} {
   global split_buffer driver_buffer dbu
   sta::redirect_string_begin
@@ -653,7 +667,8 @@ proc split_routed_nets {} {
       continue
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+    if {$net eq "NULL" || [$net getWire] eq "NULL" ||
+        ([$net getSigType] eq "CLOCK" && ![is_clock_trunk $net])} {
       continue
     }
     # A slew miss at a load outranks a capacitance miss at the driver
@@ -699,10 +714,16 @@ proc split_routed_nets {} {
       continue
     }
 
+    # A clock trunk is split by a buffer of its driver's kind
+    set driver_inst [$driver getInst]
+    set net_buffer $split_buffer
+    if {[$net getSigType] eq "CLOCK"} {
+      set net_buffer [[$driver_inst getMaster] getName]
+    }
+
     # Give a weaker buffer that drives it the split buffer's strength. In
     # r38 a clkbuf_1 drove 670 um of wire up to the point of the split.
-    set driver_inst [$driver getInst]
-    if {[regexp {^sky130_fd_sc_hd__(clk)?buf_([0-9]+)$} [[$driver_inst getMaster] getName] -> clk drive] &&
+    if {$net_buffer eq $split_buffer && [regexp {^sky130_fd_sc_hd__(clk)?buf_([0-9]+)$} [[$driver_inst getMaster] getName] -> clk drive] &&
         $drive < [lindex [split $split_buffer _] end]} {
       puts "repair: [$driver_inst getName] driving $name, [[$driver_inst getMaster] getName] replaced by $split_buffer"
       replace_cell [$driver_inst getName] $split_buffer
@@ -797,13 +818,14 @@ proc split_routed_nets {} {
       set part [expr {($target - [dict get $reach $above]) / double($span)}]
       set point_x [expr {[lindex $above 0] + $part * ([lindex $node 0] - [lindex $above 0])}]
       set point_y [expr {[lindex $above 1] + $part * ([lindex $node 1] - [lindex $above 1])}]
-      set location [free_gap_near $point_x $point_y [$master getWidth] [expr {2 * $site}] [expr {round(25 * $dbu)}]]
+      set location [free_gap_near $point_x $point_y [[[ord::get_db] findMaster $net_buffer] getWidth] \
+        [expr {2 * $site}] [expr {round(25 * $dbu)}]]
       if {$location ne ""} {
         break
       }
     }
     if {$location eq ""} {
-      puts "repair: $name over the $check limit left, no gap of fillers for $split_buffer within 25 um of its wire"
+      puts "repair: $name over the $check limit left, no gap of fillers for $net_buffer within 25 um of its wire"
       continue
     }
 
@@ -819,8 +841,11 @@ proc split_routed_nets {} {
       }
     }
     lassign $location x y
-    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $split_buffer \
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $net_buffer \
       -location [list $x $y] -buffer_name wire_split_$split -net_name wire_split_net_$split
+    if {$net_buffer ne $split_buffer} {
+      [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]] setSigType CLOCK
+    }
     puts [format "repair: %s over the %s limit split at (%.0f, %.0f) um, %.0f of %.0f um along its wire, for %d loads" \
       $name $check $x $y [expr {$target / $dbu}] [expr {$length / $dbu}] [llength $pins]]
     incr split
@@ -1061,8 +1086,14 @@ proc delay_early_port_registers {limit {through_logic 0}} {
       set name [[$iterm getInst] getName]
       set pin [dict get $clock_pins $iterm]
       set floor [expr {min([sta::worst_slack -max], 0.0)}]
+      # Put it at the register: without a place, insert_buffer put it near
+      # the leaf buffer, and in r43's fix session legalization left four
+      # such cells 100 to 175 um from their registers, one of which then
+      # clocked 0.571 ns after the mean, with 434 ps of slew at tt
+      lassign [[$iterm getInst] getLocation] register_x register_y
       insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
-        -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed
+        -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed \
+        -location [list [expr {$register_x / double($::dbu)}] [expr {$register_y / double($::dbu)}]]
 
       # The buffer takes the name of the register's module in front
       set buffer ""
@@ -1098,6 +1129,37 @@ proc delay_early_port_registers {limit {through_logic 0}} {
     }
   }
   return $delayed
+}
+
+# Move each hold buffer that a fast session added onto the pin of its first
+# load, so that legalization puts it there. The resizer put one 110 um from both its
+# driver and its load in r43's last fast session, and the buffer drove the
+# wire at 0.85 ns at ss.
+proc move_hold_buffers_to_loads {} {
+  global block place
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[info exists place([$inst getName])] || ![string match *hold* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [$load getAvgXY] found load_x load_y
+          if {!$found} {
+            continue
+          }
+          $inst setLocation [expr {int($load_x)}] [expr {int($load_y)}]
+          incr moved
+          break
+        }
+      }
+    }
+  }
+  return $moved
 }
 
 # Note each instance's place and each net's pins, to find what the repair
@@ -1180,6 +1242,7 @@ if {$repair_steps eq "slew"} {
     incr index
   }
   puts "repair: $index delay cells put at hold endpoints that repair_timing left"
+  puts "repair: [move_hold_buffers_to_loads] hold buffers moved onto their loads"
 }
 report_repair "after repair, before routing"
 
