@@ -1071,6 +1071,9 @@ set clock_delay_cells {
 }
 proc delay_early_port_registers {limit {through_logic 0}} {
   global block clock_delay_cells
+  set ::split_gaps [filler_gaps]
+  set width [tcl::mathfunc::max {*}[lmap cell $clock_delay_cells {[[ord::get_db] findMaster $cell] getWidth}]]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set clock_pins {}
   foreach pin [get_pins -hierarchical */CLK] {
     dict set clock_pins [sta::sta_to_db_pin $pin] $pin
@@ -1086,14 +1089,19 @@ proc delay_early_port_registers {limit {through_logic 0}} {
       set name [[$iterm getInst] getName]
       set pin [dict get $clock_pins $iterm]
       set floor [expr {min([sta::worst_slack -max], 0.0)}]
-      # Put it at the register: without a place, insert_buffer put it near
-      # the leaf buffer, and in r43's fix session legalization left four
-      # such cells 100 to 175 um from their registers, one of which then
-      # clocked 0.571 ns after the mean, with 434 ps of slew at tt
+      # Put it into a gap of fillers near the register, wide enough for the
+      # widest delay cell. Legalized from near the leaf buffer, or from the
+      # register's own place among gaps too narrow for it, four such cells
+      # of r43's fix session landed 100 to 175 um from their registers, and
+      # one register then clocked 0.571 ns after the mean, with 434 ps of
+      # slew at tt.
       lassign [[$iterm getInst] getLocation] register_x register_y
+      set location [free_gap_near $register_x $register_y $width [expr {2 * $site}] [expr {round(25 * $::dbu)}]]
+      if {$location eq ""} {
+        set location [list [expr {$register_x / double($::dbu)}] [expr {$register_y / double($::dbu)}]]
+      }
       insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
-        -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed \
-        -location [list [expr {$register_x / double($::dbu)}] [expr {$register_y / double($::dbu)}]]
+        -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed -location $location
 
       # The buffer takes the name of the register's module in front
       set buffer ""
@@ -1131,12 +1139,14 @@ proc delay_early_port_registers {limit {through_logic 0}} {
   return $delayed
 }
 
-# Move each hold buffer that a fast session added onto the pin of its first
-# load, so that legalization puts it there. The resizer put one 110 um from both its
+# Move each hold buffer that a fast session added next to the pin of its
+# first load, so that legalization puts it there. The resizer put one 110 um from both its
 # driver and its load in r43's last fast session, and the buffer drove the
 # wire at 0.85 ns at ss.
 proc move_hold_buffers_to_loads {} {
-  global block place
+  global block place dbu
+  set ::split_gaps [filler_gaps]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set moved 0
   foreach inst [$block getInsts] {
     if {[info exists place([$inst getName])] || ![string match *hold* [$inst getName]]} {
@@ -1152,7 +1162,15 @@ proc move_hold_buffers_to_loads {} {
           if {!$found} {
             continue
           }
-          $inst setLocation [expr {int($load_x)}] [expr {int($load_y)}]
+          # Into a gap of fillers near the load that is wide enough, since
+          # legalization moves a cell far from gaps that are too narrow
+          set location [free_gap_near $load_x $load_y [[$inst getMaster] getWidth] [expr {2 * $site}] \
+            [expr {round(25 * $dbu)}]]
+          if {$location eq ""} {
+            $inst setLocation [expr {int($load_x)}] [expr {int($load_y)}]
+          } else {
+            $inst setLocation {*}[lmap value $location {expr {round($value * $dbu)}}]
+          }
           incr moved
           break
         }
