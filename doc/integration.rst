@@ -379,6 +379,15 @@ balances the tiles' registers against its own (*RSU Periphery
 Specification*, section Tile port budgets). If you change the top's clock tree or the tile, run ``make
 tile-budgets`` and the flat timing again.
 
+On r43's frozen top, ``make tile-budgets`` fails: the present budgets are
+not kept. In ``func`` the minimum side misses on ``dc_addr`` (-0.488 ns)
+and ``dc_valid`` (-0.474 ns), and the maximum side on ``dc_ready``
+(-0.366 ns), ``scan_in`` (-0.252 ns) and ``stat_rdata`` (-1.734 ns); in
+``shift`` the minimum side misses on ``dc_addr`` (-0.499 ns), ``dc_valid``
+(-0.484 ns) and ``pkt_ready`` (-0.231 ns). Every other port group keeps
+its budget. The figures of each group are in ``runs/r43_repair_and_balance.rst``.
+Flat timing across both levels passes on the same pins.
+
 Scan
 ====
 
@@ -538,25 +547,38 @@ Open misses
 
 .. note::
 
-   The tile passes sign-off on the present RTL in r42. The frozen top
-   passed sign-off in r35f and the late change's top in r41, both on the
-   RTL before the four fault fixes (*Design Review*, F1 to F4), and both
-   are being laid out again in r42. The entries below are what stays open
-   for the unit as a whole.
+   The tile passes sign-off on the present RTL in r42. The frozen top,
+   laid out again on the present RTL in r42 and r43, passes every
+   sign-off check in r43 but one clocks item (below). The late change's
+   top passed sign-off in r41 on the RTL before the four fault fixes
+   (*Design Review*, F1 to F4) and has no layout on the present RTL. The
+   entries below are what stays open for the unit as a whole.
 
-* Neither top is signed off on the present RTL. The figures below are
-  r35f's and r41's and will be measured again on r42's tops. In r42 the
-  late change's route stage met 891 overflowed gcells at its first global
-  route, east of the last SRAM, and its clock balance on those routes
-  added 256 buffers (``runs/r42_rebuild.rst``).
+* The frozen top (r43) misses one sign-off item: the clk port register
+  ``u_regs/east_packets_q[7]`` sits 0.513 ns before the mean of the clk
+  port registers at ss, against 0.5 ns (0.271 ns at tt, 0.173 ns at ff).
+  The flow's own timing puts it 0.242 ns before the mean; the difference
+  is not yet explained (``runs/r43_repair_and_balance.rst``).
 * The tile budgets (*RSU Periphery Specification*, section Tile port
-  budgets) have not been measured on a routed top at the present RTL.
-  ``make tile-budgets`` does so once r42's tops are routed. Their minimums
-  (-0.25 ns, and 0 ns for ``dc_*``) are smaller than r11's top needed
-  (`Tile budgets`_), because the tile did not route at larger ones.
-* The late change's top passes sign-off in run r41 (SIGNOFF PASS at
-  commit 68cf038, ``runs/r39_eco_wires.rst``), and its own checks pass
-  there. Its margins: setup +0.047 ns at ss, hold +0.031 ns, the clk port
+  budgets), measured on r43's frozen top by ``make tile-budgets``, are not
+  kept. In func the top drives ``dc_addr`` and ``dc_valid`` 0.488 and
+  0.474 ns earlier than the tile's minimum, captures ``dc_ready`` 0.366 ns
+  and ``stat_rdata`` 1.734 ns earlier than the tile's output budget, and
+  leaves ``scan_in`` 0.252 ns less than its maximum; in shift ``dc_addr``,
+  ``dc_valid`` and ``pkt_ready`` miss their minimums by 0.499, 0.484 and
+  0.231 ns. Flat timing across both levels, with both layouts'
+  parasitics, passes on these pins in both modes at every corner (hold
+  into the tiles +0.023 ns at ff from ``dc_valid[181]``). The tile did not
+  route with minimums of -1.0, -0.5 or -0.25 ns on every input
+  (`Tile budgets`_).
+* The late change's top has no layout on the present RTL. Its r43 build
+  (tree-stage chain trim, no balance on the global routes) reached one
+  detailed-routing violation near the 50th pass when the session ended;
+  its first global routes overflow by about 1,000 gcells along the SRAMs'
+  south edges and at the last SRAM's south-east corner.
+* On the RTL before the four fault fixes, the late change's top passed
+  sign-off in run r41 (SIGNOFF PASS at commit 68cf038,
+  ``runs/r39_eco_wires.rst``), and its own checks passed there. Its margins: setup +0.047 ns at ss, hold +0.031 ns, the clk port
   registers 0.387 ns from their mean against 0.5 ns, and the SRAM output
   ``u_pkt_buffer3/u_sram/u_macro/dout1[30]`` at 26.27 fF against the
   27.56 fF of its Liberty bus. Its hand-off views in
@@ -569,18 +591,19 @@ Open misses
   byte for byte and signed both off, and at commit a5289ed the frozen
   top's rebuilt repair stage again gave r35f's final database byte for
   byte, with SIGNOFF PASS.
-* Margins on r35f: the static drop at the top is 1.997% against 2% (2.005%
-  with the tile's, against 3%), the clk port registers sit within 0.434 ns
-  of their mean at ss against 0.5 ns, and hold is +0.031 ns at ff on the
-  top and +0.025 ns into the tiles in flat timing.
-* Two checker rail registers (``u_checker/rail_q[0]`` and ``[1]``) are
-  clocked through a clock delay cell each, and three packet-buffer and
-  merge registers were moved one level up the tree, to keep port
-  registers near the mean (``runs/r35_top_signoff.rst``).
+* Margins on r43's frozen top: hold +0.042 ns at ff on the top and
+  +0.023 ns into the tiles in flat timing; the static drop 1.947% on VSS
+  against 2% (1.955% with the tile's, against 3%).
+* Four east data registers of the ring merge (``east_data_q[17]``,
+  ``[19]``, ``[21]``, ``[22]``) are clocked through a clock delay cell
+  each, and three registers (``u_clock_ctrl/bc_q[7]`` and two merge FIFO
+  entries) were moved one level up the tree, to keep port registers near
+  the mean (``runs/r43_repair_and_balance.rst``).
 
 Setup and hold at every corner, electrical limits, equivalence, gate-level
-simulation, the static drop (1.997% VDD, 1.976% VSS at the top), flat
+simulation, the static drop (1.857% VDD, 1.947% VSS at the top), flat
 timing across both levels, the tiles' port registers against the top's
-mean arrival, the clock-pin slew (99 ps at tt) and the port skew pass on
-r35f. The hand-off views in ``build/handoff/`` were built from r35f's
-databases (see `Hand-off views`_).
+mean arrival and the clock-pin slew (130 ps at tt) pass on r43's frozen
+top; the port skew misses at ss as above. ``make handoff-rsu_top`` built
+the frozen top's hand-off views from r43's database for the budget check;
+the tile's were built from r42's (see `Hand-off views`_).

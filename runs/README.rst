@@ -757,3 +757,40 @@ beside this file give the cause and the fix.
      - \-
      - \-
      - r42_rebuild
+   * - r43a
+     - top
+     - repair stage again from r42's routed database, with the wires
+       sessions; sign-off: electrical 8 slew pins, clocks (port skew
+       0.571 ns, clock-pin slew 434 ps at tt), record
+     - +0.272
+     - 0
+     - +0.032
+     - \-
+     - 0
+     - 177,709
+     - r43_repair_and_balance
+   * - r43
+     - top
+     - repair stage again with delay cells and hold buffers in gaps and the
+       clock trunk split; sign-off: 29 checks pass, electrical clean,
+       clocks open (port skew 0.513 ns, ``signoff/pending``); own checks
+       pass but ``tile-budgets``
+     - +0.255
+     - 0
+     - +0.042
+     - \-
+     - 0
+     - 177,777
+     - r43_repair_and_balance
+   * - r43
+     - top, late change
+     - tree stage with the chain trim, route stage without its balance;
+       first global route 1,001 overflowed gcells; detailed routing at one
+       violation near its 50th pass when the session ended
+     - -0.188
+     - -0.188
+     - \-
+     - 1,001
+     - \-
+     - \-
+     - r43_repair_and_balance

@@ -21,51 +21,55 @@ packet and elastic buffers, ring merge, checker, AXI4-Lite register block).
 
 The tile's figures come from run r42, which built it from scratch on the
 present RTL and port budgets (commit 59be88f) and signed it off with SIGNOFF
-PASS (`runs/r42_rebuild.rst`). The top's figures come from run r35f (frozen
-top, SIGNOFF PASS at commit e3ea773, `runs/r35_top_signoff.rst`) and the
-late change's from r41 (SIGNOFF PASS at commit 68cf038,
-`runs/r39_eco_wires.rst`). Both tops were built from the RTL before commits
-673b97f and 6bb3949, which mend four faults (a hit lost in the packer, two
-register-slave faults at a register reset, and a checker enable that one
-stuck net could turn off), so their figures no longer describe the sources:
-both tops are being laid out again in r42 and are not signed off on the
-present RTL. SRAM timing and power rest on the kit's typical-only view, so
-every figure that involves an SRAM is an estimate.
+PASS (`runs/r42_rebuild.rst`). The frozen top's figures come from run r43
+(layout at commit 1736074, `runs/r43_repair_and_balance.rst`), on the
+present RTL: every sign-off check passes there but one clocks item, which
+misses by 13 ps and is listed in `signoff/pending`. The late change's top
+has no layout on the present RTL: its r43 build was in detailed routing
+when the session ended, and its last sign-off (r41, SIGNOFF PASS at commit
+68cf038, `runs/r39_eco_wires.rst`) was on the RTL before commits 673b97f
+and 6bb3949, which mend four faults. SRAM timing and power rest on the
+kit's typical-only view, so every figure that involves an SRAM is an
+estimate.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.420 ns; top +0.082 ns | r42, r35f |
-| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.033 ns; top +0.215 ns at ss, +0.085 ns at tt, +0.031 ns at ff | r42, r35f |
-| Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner: setup +0.082 ns at ss, hold +0.025 ns at ff (shift); into the tiles +1.060 ns setup at ss and +0.025 ns hold at ff | r35f |
-| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.190 ns; top 0.434 ns at ss, 0.223 ns at tt, 0.147 ns at ff | r42, r35f |
-| Port registers across the levels (own check) | within 0.5 ns at every corner | tiles' column registers -0.109 to +0.260 ns from the top's mean at ss, -0.008 to +0.185 ns at tt | r35f |
-| Clock-pin slew at tt | at most 150 ps | tile 107 ps; top 99 ps | r42, r35f |
-| Slew at ss and tt, capacitance | at most 0.75 ns | both levels pass; top worst 0.680 ns at ss (an SRAM address pin) | r42, r35f |
-| Scan shift | 50 ns; every chain in order | top +20.36 ns setup in shift at ss; chains of both levels shift in order on the final netlists: 4 of up to 948 registers in the tile, the top's own 4 of up to 531 (its 20 scan ports include the tiles' 16) | r35f |
-| Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille); the gate-level runs of both final netlists pass | bench workload, r35f |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.420 ns; top +0.255 ns | r42, r43 |
+| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.033 ns; top +0.284 ns at ss, +0.120 ns at tt, +0.042 ns at ff | r42, r43 |
+| Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner (own check): setup +0.255 ns at ss; into the tiles +1.228 ns setup at ss and +0.023 ns hold at ff | r43 |
+| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.190 ns; top **0.513 ns at ss (miss, pending)**, 0.271 ns at tt, 0.173 ns at ff | r42, r43 |
+| Port registers across the levels (own check) | within 0.5 ns at every corner | passes at every corner in both modes | r43 |
+| Clock-pin slew at tt | at most 150 ps | tile 107 ps; top 130 ps | r42, r43 |
+| Slew at ss and tt, capacitance | at most 0.75 ns | both levels pass; top worst 0.698 ns at ss (an SRAM address pin) | r42, r43 |
+| Scan shift | 50 ns; every chain in order | top +20.05 ns setup in shift at ss; chains of both levels shift in order on the final netlists: 4 of up to 948 registers in the tile, the top's own 4 of up to 533 (its 20 scan ports include the tiles' 16) | r43 |
+| Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille); the gate-level runs of both final netlists pass | bench workload, r43 |
 | Hits lost | 0 | 0 | bench workload |
 | West-to-east pass-through without contention | at most 3 cycles | 3 edges for 2- and 16-word packets | bench link |
-| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.997% VDD, 1.976% VSS; sum 2.005% VDD, 1.984% VSS (own check, r16a's tile) | r42, r35f |
+| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.857% VDD, 1.947% VSS; sum 1.865% VDD, 1.955% VSS (own check) | r42, r43 |
 | Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,058.08 um; tile 50% at floorplan; channels 30.36 um | r42 |
-| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r42, r35f |
-| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 77,004 placed (tile 15,253, top 16,992); 47,031 logic cells at both levels (r16a's tile) | r42, r35f |
+| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r42, r43 |
+| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 78,214 placed (tile 15,253, top 17,202); 47,483 logic cells at both levels | r42, r43 |
 | Column FIFO depth | 1 to 3 | 2 | r01 |
-| Scan chains | at most about 1,000 registers | tile 948, top 531 | r42, r35f |
-| DRC, LVS, antennas | clean | clean at both levels | r42, r35f |
-| Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r42, r35f |
-| Power (workload) | reported | tile 16.33 mW; top 131.74 mW with the four tiles (r16a's) | r42, r35f |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; the tops' (r35f, r41) were on the earlier RTL, and r42's tops are not yet signed off | r42, r35f |
+| Scan chains | at most about 1,000 registers | tile 948, top 533 | r42, r43 |
+| DRC, LVS, antennas | clean | clean at both levels | r42, r43 |
+| Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r42, r43 |
+| Power (workload) | reported | tile 16.33 mW; top 131.88 mW with the four tiles | r42, r43 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; frozen top: 29 checks pass, clocks fails on one port register (listed, so SIGNOFF OPEN); late change's top not laid out on the present RTL | r42, r43 |
 
 The size is above the estimates at both levels. The tile places 15,253
 cells (r42) against about 14,000, because scan, the clock tree and the
 resizer's buffers add some 5,100 cells to its 10,163 logic cells. The top
-places 16,992 cells (r35f) against about 11,000, because its logic is
+places 17,202 cells (r43) against about 11,000, because its logic is
 spread along a 3.9 mm strip. Of r19's 16,726 cells (taps aside), 6,842 are logic,
 6,905 are data buffers on the wires between the SRAM row, the channel and
 the south strip, 1,239 are clock buffers and gates, and 1,701 are antenna
 diodes.
 
 ## Status
+
+Figures and states below are those of commit 1736074's flow and the
+layouts it built in run r43; this README is from the commit that records
+r43.
 
 The RTL changed after the last sign-off of the tops. Commits 673b97f and
 6bb3949 mend four faults: the packer folded a hit into a map bit that was
@@ -78,19 +82,18 @@ tile's port budgets from the top's figures (minimums included), added the
 own check `make tile-budgets`, and completed the content stamps.
 
 The tile is signed off on the present RTL and budgets with SIGNOFF PASS in
-r42 (29 checks; setup +0.420 ns, hold +0.033 ns). The frozen top and the
-late change's top are not signed off on the present RTL. Their last
-sign-offs (r35f, r41) were on the earlier RTL, and r42 lays both out
-again. The frozen top reached GDS in r42: sign-off's timing checks alone
-(`--only slack,electrical`) pass setup at +0.273 ns and hold at +0.028 ns
-but fail on 61 slew pins at ss (worst 1.725 ns on an antenna diode's net)
-and one capacitance pin (202.1 fF against 181.3 fF); the other checks have
-not run on it. The late change's top was at this commit in its route stage, whose first global route
-had 891 overflowed gcells and whose clock balance on those routes added
-256 buffers (`runs/r42_rebuild.rst`). The bench on
-RTL passes at both levels. `signoff/pending` lists the frozen top's
-electrical miss; the checks that cannot run until the tops' layouts are
-complete have no rows.
+r42 (29 checks; setup +0.420 ns, hold +0.033 ns). The frozen top was laid
+out again on the present RTL (r42 to GDS, r43 a new repair stage). In
+r43's full sign-off 29 checks pass, electrical is clean at every corner,
+and clocks fails on one item: `u_regs/east_packets_q[7]` sits 0.513 ns
+before the mean of the clk port registers at ss, against 0.5 ns. That
+item is listed in `signoff/pending`, so the frozen top's verdict is
+SIGNOFF OPEN, not SIGNOFF PASS. The late change's top has no layout on the
+present RTL: r42's route stage stopped on a runaway clock balance over
+congested global routes, and r43's, with the balance mended, was still in
+detailed routing (one violation left) when the session ended
+(`runs/r43_repair_and_balance.rst`). The bench on RTL passes at both
+levels and for the late change.
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
@@ -99,28 +102,37 @@ Closed:
 - bench on RTL at both levels, with directed tests of the four faults above
 - the tile routed to GDS and signed off on the present RTL: SIGNOFF PASS
   (r42)
+- the frozen top on the present RTL: every sign-off check but one clocks
+  item passes (r43); own checks pass there (scan shift, flat timing in
+  both modes at every corner, port registers across the levels, summed
+  drop), except `make tile-budgets`
 - the flow's content stamps: synthesis hashes only the part of the design
   JSON that it reads and the RTL's content, the late change's stages the
   frozen top's settings file, and the repair stage the shift SDC
 
 Open:
-- sign-off of the frozen top (r42: 61 slew pins and one capacitance pin
-  over at ss, the rest not run) and of the late change's top (r42 in its
-  route stage) on the present RTL; the own checks on them (scan shift, flat timing,
-  port registers across the levels, summed drop, macro places, and the new
-  `make tile-budgets`) have not run on r42
-- the tile's minimum input delays are -0.25 ns for inputs that the top's
-  registers drive and 0 ns for `dc_*`, less than the 0.945 ns early that
-  r11's top launched `dc_addr`: tile builds at -1.0, -0.5 and -0.25 ns on
-  every input did not route (`runs/r42_rebuild.rst`); whether r42's tops
-  keep the budgets is for `make tile-budgets` to show
-- the hand-off views and Release 1.0 wait for the tops' sign-off
-- from r35f and r41, to be judged again on r42: small margins on the
-  frozen top (static drop 1.997% against 2%, clk port registers 0.434 ns
-  from their mean against 0.5 ns, hold +0.031 ns), a repair stage that
-  splits slow nets by rules read off the layout and whose wires sessions
-  judge ss alone, and the late change's slow route stage (r38: detailed
-  routing 2,547 s, antenna rounds 4,791 s)
+- the frozen top's clocks item (port skew 0.513 ns against 0.5 ns at ss,
+  `signoff/pending`): the flow's own timing puts the register 0.242 ns
+  before the mean, and why sign-off's arrival is 0.27 ns earlier is not
+  yet found
+- the tile's port budgets: `make tile-budgets` fails on r43's frozen top.
+  The top drives `dc_addr` and `dc_valid` up to 0.488 ns earlier than the
+  tile's minimum, captures `dc_ready` 0.366 ns and `stat_rdata` 1.734 ns
+  earlier than the tile's output budget, and gives `scan_in` in func 0.252
+  ns less than its maximum; in shift `dc_*` and `pkt_ready` miss their
+  minimums. Flat timing across both levels passes on the same pins. Tile
+  builds with wider minimums (-1.0, -0.5, -0.25 ns on every input) did not
+  route (`runs/r42_rebuild.rst`)
+- the late change's top on the present RTL: layout, sign-off and own
+  checks (r43 stopped in detailed routing by the end of the session); its
+  first global routes overflow (1,001 gcells, 809 on met5) along the SRAMs'
+  south edges and at the south-east corner of the last SRAM
+- the hand-off views of the tops and Release 1.0 wait for the tops'
+  sign-off (`build/handoff/rsu_top/` holds r43's views, built for the
+  budget check)
+- margins on r43's frozen top: hold +0.042 ns at ff on the top and +0.023
+  ns into the tiles in flat timing; a repair stage that splits slow nets by
+  rules read off the layout and whose wires sessions judge ss alone
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
 verdict SIGNOFF PASS counts as signed off.
@@ -130,10 +142,11 @@ verdict SIGNOFF PASS counts as signed off.
 Release 1.0 has not been made. It needs `make signoff` from a clean
 checkout to give SIGNOFF PASS for the tile, the frozen top and the late
 change's top on the present RTL, and `signoff run --release` on each. Of
-these, the tile's sign-off passed on r42; the tops' are open (see Status).
-The earlier releases of the tops' configurations (`--release` on r35f at
-commit 6a3b6db and on r41 at commit 15a47ba) were on the RTL before commit
-673b97f.
+these, the tile's sign-off passed on r42; the frozen top's is open on one
+clocks item (r43), and the late change's top has no layout on the present
+RTL (see Status). The earlier releases of the tops' configurations
+(`--release` on r35f at commit 6a3b6db and on r41 at commit 15a47ba) were
+on the RTL before commit 673b97f.
 
 ## Building and testing
 
@@ -147,12 +160,12 @@ simulation, and ends with a line `N passed, N failed`.
 |---|---|
 | `make synth` | synthesis of both levels (`build/<level>/synth.v`) |
 | `make place`, `make cts`, `make route`, `make finish` | layout stages, each from the previous stage's database |
-| `make repair` | incremental repair of the routed top on its extracted parasitics: slew, setup and hold at ss twice, hold at ff in the func and the shift mode, slew alone at ss twice, then a fix session for port registers far from their mean and slow nets left unsplit, on the late change's top a wires session that splits each net still over the slew or capacitance limit at a point on its routed wire, and hold at ff again, rerouting only the changed nets |
+| `make repair` | incremental repair of the routed top on its extracted parasitics: slew, setup and hold at ss twice, hold at ff in the func and the shift mode, slew alone at ss twice, a fix session for port registers far from their mean and slow nets left unsplit, two wires sessions that split each net still over the slew or capacitance limit at a point on its routed wire (and put a buffer beside a driver that has no stronger size), hold at ff again, and a last wires session for the hold buffers' nets, rerouting only the changed nets |
 | `make timing-STAGE` | the routed top's timing (for example `timing-final`) in every mode and corner, one session each, as sign-off times it |
 | `make views` | the tile's LEF and Liberty for the top |
 | `make handoff` | hand-off views of the tile, the top and the ECO top in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC, tile port budgets) |
 | `make eco` | the late change's top: patches a copy of the sources with `eco/`, synthesizes it and lays it out anew from the frozen floorplan with the top's own stages (`build/rsu_top_eco/`) |
-| `make eco-edit` | the late change as an edit of the frozen top's routed database (`build/rsu_top_eco/6_eco.odb`); its detailed routing does not converge |
+| `make eco-edit` | the late change as an edit of the frozen top's routed database (`build/rsu_top_eco/6_eco.odb`); its detailed routing does not converge. Outside CI and `make signoff`; last run at commit cde84f2 (`runs/r35_top_signoff.rst`) |
 | `make signoff` | from a clean checkout: the tile, then the frozen top and the late change's top side by side, to GDS; then the sign-off command on all three and the own checks on both tops. The layout stages use fixed thread counts (6, and 8 for the late change's repair stage), so that they repeat exactly; NUM_THREADS sets extraction, timing and sign-off |
 | `make checks`, `make checks-eco` | own checks on the top or on the late change's top: scan shift, flat timing, port-register skew, IR sum, the top's delays at the tile pins against the tile's budgets (`make tile-budgets`); for the late change's top also its macros against the frozen top's places (`make macro-places`) |
 | `make xcheck`, `make checker-codes`, `make checker-codes-idle` | four-state control outputs after reset; code inputs of every checker cell over the workload, and over its first 20 cycles out of reset |
