@@ -178,7 +178,9 @@ Figures: setup +0.255 ns at ss, hold +0.042 ns at ff (+0.284 ns at ss,
 static drop 1.857% VDD and 1.947% VSS; DRC, LVS and antennas clean.
 
 The clocks miss: sign-off puts ``u_regs/east_packets_q[7]`` (register
-block, leaf ``clkbuf_leaf_42_clk_regs``) at 5.43 ns at ss, 0.513 ns before
+block, leaf ``clkbuf_leaf_42_clk_regs``; the last register of a scan
+chain, whose output reaches ``scan_out[16]``, which makes it a port
+register) at 5.43 ns at ss, 0.513 ns before
 the mean of 5.943 ns (0.271 ns at tt, 0.173 ns at ff). The repair stage's
 fix session, whose mean agrees (5.944 ns), timed the same register at
 5.702 ns, 0.242 ns before it, and so left it alone (it delays registers
