@@ -1003,7 +1003,55 @@ proc port_registers {{through_logic 0}} {
 # Clock arrival at ss of each port register's clock pin, grouped by clock:
 # a dict of clock names, each a dict of clock pins (database terms) and
 # their arrivals in ns
-proc port_register_arrivals {{through_logic 0}} {
+# The clock arrival at a register's clock pin, in ns. By default the
+# latest rising arrival. With midpoint set, the midpoint of the earliest and
+# the latest rising arrivals, which with equal early and late derates is the
+# arrival without them: sign-off's port-skew figure for a register and its
+# mean are in that measure (on r43 at ss both of its figures, 5.430 ns for
+# u_regs/east_packets_q[7] and 5.943 ns for the mean, are midpoints; the
+# latest arrival of that register is 5.702 ns).
+proc clock_pin_arrival {pin midpoint} {
+  set vertex [lindex [$pin vertices] 0]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$late eq "NULL"} {
+    return ""
+  }
+  if {!$midpoint} {
+    return [expr {[$late arrival] * 1e9}]
+  }
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  return [expr {([$early arrival] + [$late arrival]) * 0.5e9}]
+}
+
+# The mean midpoint arrival of each clock over all of the top's standard
+# flip-flops that one clock reaches, clock gates aside: sign-off's reference
+# for the registers on port paths, and the own clock-skew check's
+proc top_register_means {} {
+  set times {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match sky130_fd_sc_hd__* $cell] || [string match *dlclkp* $cell]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    set time [clock_pin_arrival $pin 1]
+    if {[llength $clocks] != 1 || $time eq ""} {
+      continue
+    }
+    dict lappend times [get_property [lindex $clocks 0] name] $time
+  }
+  return [dict map {clock values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# The arrivals at the port registers of each clock, and the reference that
+# they are judged against. The default, for the slow sessions, is the latest
+# arrival and the mean of the port registers' own latest arrivals. With
+# signoff set, both are measured as sign-off measures them: midpoints, and
+# the mean of all of the top's flip-flops of the clock. The fix session of
+# r43 judged u_regs/east_packets_q[7] by its latest arrival against the port
+# registers' mean, found it 0.242 ns early and left it; sign-off put it
+# 0.513 ns early (limit 0.5 ns).
+proc port_register_arrivals {{through_logic 0} {signoff 0}} {
   set clock_pins {}
   foreach pin [get_pins -hierarchical */CLK] {
     dict set clock_pins [sta::sta_to_db_pin $pin] $pin
@@ -1014,22 +1062,32 @@ proc port_register_arrivals {{through_logic 0}} {
       continue
     }
     set pin [dict get $clock_pins $iterm]
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set arrival [clock_pin_arrival $pin $signoff]
     set clocks [get_property $pin clocks]
-    if {$path eq "NULL" || [llength $clocks] != 1} {
+    if {$arrival eq "" || [llength $clocks] != 1} {
       continue
     }
-    dict set groups [get_property [lindex $clocks 0] name] $iterm [expr {[$path arrival] * 1e9}]
+    dict set groups [get_property [lindex $clocks 0] name] $iterm $arrival
   }
-  return $groups
+  set means {}
+  set top_means [expr {$signoff ? [top_register_means] : {}}]
+  dict for {clock arrivals} $groups {
+    if {$signoff && [dict exists $top_means $clock]} {
+      dict set means $clock [dict get $top_means $clock]
+    } else {
+      set values [dict values $arrivals]
+      dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return [list $groups $means]
 }
 
-proc pull_in_late_port_registers {limit {through_logic 0}} {
-  set groups [port_register_arrivals $through_logic]
+proc pull_in_late_port_registers {limit {through_logic 0} {signoff 0}} {
+  lassign [port_register_arrivals $through_logic $signoff] groups means
   set pulled 0
   dict for {clock arrivals} $groups {
     set values [dict values $arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set mean [dict get $means $clock]
     dict for {iterm arrival} $arrivals {
       if {$arrival - $mean <= $limit} {
         continue
@@ -1050,8 +1108,8 @@ proc pull_in_late_port_registers {limit {through_logic 0}} {
       set name [[$iterm getInst] getName]
       $iterm disconnect
       $iterm connect $upper
-      puts [format "repair: %s pulled onto %s, %.3f ns after the mean of %d %s port registers at %.3f ns" \
-        $name [$upper getName] [expr {$arrival - $mean}] [llength $values] $clock $mean]
+      puts [format "repair: %s pulled onto %s, %.3f ns after the mean, %.3f ns, of %s (%d port registers)" \
+        $name [$upper getName] [expr {$arrival - $mean}] $mean $clock [llength $values]]
       incr pulled
     }
   }
@@ -1059,7 +1117,7 @@ proc pull_in_late_port_registers {limit {through_logic 0}} {
 }
 
 # Give each port register whose clock arrives more than $limit ns before
-# the mean of its clock's port registers a clock delay cell at its clock
+# its clock's mean (port_register_arrivals) a clock delay cell at its clock
 # pin: of the cells below, the one that brings it nearest the mean without
 # taking it past the mean by more than the limit or lowering the worst setup
 # slack below its value before or zero. In r35 three checker rail registers
@@ -1069,7 +1127,7 @@ set clock_delay_cells {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 }
-proc delay_early_port_registers {limit {through_logic 0}} {
+proc delay_early_port_registers {limit {through_logic 0} {signoff 0}} {
   global block clock_delay_cells
   set ::split_gaps [filler_gaps]
   set width [tcl::mathfunc::max {*}[lmap cell $clock_delay_cells {[[ord::get_db] findMaster $cell] getWidth}]]
@@ -1079,9 +1137,10 @@ proc delay_early_port_registers {limit {through_logic 0}} {
     dict set clock_pins [sta::sta_to_db_pin $pin] $pin
   }
   set delayed 0
-  dict for {clock arrivals} [port_register_arrivals $through_logic] {
+  lassign [port_register_arrivals $through_logic $signoff] groups means
+  dict for {clock arrivals} $groups {
     set values [dict values $arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set mean [dict get $means $clock]
     dict for {iterm arrival} $arrivals {
       if {$mean - $arrival <= $limit} {
         continue
@@ -1114,8 +1173,7 @@ proc delay_early_port_registers {limit {through_logic 0}} {
       set best_gap ""
       foreach cell $clock_delay_cells {
         replace_cell $buffer $cell
-        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-        set gap [expr {$mean - [$path arrival] * 1e9}]
+        set gap [expr {$mean - [clock_pin_arrival $pin $signoff]}]
         if {$gap < -$limit || [sta::worst_slack -max] < $floor} {
           continue
         }
@@ -1131,8 +1189,8 @@ proc delay_early_port_registers {limit {through_logic 0}} {
         set after [format "%.3f ns before the mean after it" $best_gap]
       }
       replace_cell $buffer $best
-      puts [format "repair: %s clocked %.3f ns before the mean of %d %s port registers at %.3f ns, %s %s put at its clock pin, %s" \
-        $name [expr {$mean - $arrival}] [llength $values] $clock $mean $best $buffer $after]
+      puts [format "repair: %s clocked %.3f ns before the mean, %.3f ns, of %s (%d port registers), %s %s put at its clock pin, %s" \
+        $name [expr {$mean - $arrival}] $mean $clock [llength $values] $best $buffer $after]
       incr delayed
     }
   }
@@ -1225,11 +1283,16 @@ if {$repair_steps eq "slew"} {
   # packet-buffer register 0.50 ns after it. This flow's mean of the clk
   # port registers, through buffers alone, lay 0.12 ns after sign-off's,
   # which counts those behind logic too (5.894 against 5.773 ns on r35),
-  # so this session counts them as sign-off does. A fast session follows,
-  # for the hold that the delays cost: r35b missed hold at ff by 0.021 ns
-  # into a delayed register's scan input.
-  puts "repair: [pull_in_late_port_registers 0.35 1] port registers pulled in"
-  puts "repair: [delay_early_port_registers 0.35 1] port registers given a clock delay"
+  # so this session counts them as sign-off does, and measures their
+  # arrivals and the mean as sign-off does too (port_register_arrivals).
+  # On r43's final top in that measure, 28 port registers lay 0.41 to
+  # 0.51 ns before the mean at ss; the later sessions move arrivals by a
+  # few tens of ps (the wires session splits clock trunks), so this session
+  # acts from 0.4 ns. A fast session follows, for the hold that the delays
+  # cost: r35b missed hold at ff by 0.021 ns into a delayed register's scan
+  # input.
+  puts "repair: [pull_in_late_port_registers 0.4 1 1] port registers pulled in"
+  puts "repair: [delay_early_port_registers 0.4 1 1] port registers given a clock delay"
   repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
   puts "repair: [split_slow_nets 5] nets split for slew"
 } elseif {$repair_steps eq "wires"} {

@@ -80,9 +80,17 @@ foreach tile {0 1 2 3} {
   }
   dict set groups dc_tile$tile $ports
 }
-foreach group {bb_w bb_e s_axi} {
+foreach group {bb_w bb_e s_axi scan} {
   dict set groups $group [lmap port [get_ports ${group}_*] {get_full_name $port}]
 }
+
+# The status outputs and the reset. The clock and the scan enable are left
+# out: the enable is a constant in each mode, and sign-off counts the
+# registers on timed port paths alone. Without the scan group, the check
+# passed r43's frozen top, whose last register of one scan chain
+# (u_regs/east_packets_q[7], to scan_out[16]) sign-off put 0.513 ns before
+# the mean at ss.
+dict set groups status {reg_phase check_rail[0] check_rail[1] rst_n}
 
 # Find the registers that each group reaches and judge their arrivals
 set failures 0
