@@ -1010,7 +1010,16 @@ proc port_registers {{through_logic 0}} {
 # mean are in that measure (on r43 at ss both of its figures, 5.430 ns for
 # u_regs/east_packets_q[7] and 5.943 ns for the mean, are midpoints; the
 # latest arrival of that register is 5.702 ns).
+#
+# The timer's arrivals are brought up to date first: read straight after
+# an insert_buffer or replace_cell, they are those from before the edit. In
+# r44's fix session every delay cell was chosen on such stale arrivals: the
+# clkdlybuf4s50_1 put at u_elastic_buffer/west_data_q[23] read as taking it
+# from 0.437 ns before its mean to the mean, and took it 0.43 ns after it
+# (on r43's slew database, the same cell moves that register from 5.526 to
+# 6.306 ns once the timing is updated, and clkdlybuf4s25_1 to 5.974 ns).
 proc clock_pin_arrival {pin midpoint} {
+  sta::find_timing_cmd 0
   set vertex [lindex [$pin vertices] 0]
   set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$late eq "NULL"} {
