@@ -379,13 +379,13 @@ balances the tiles' registers against its own (*RSU Periphery
 Specification*, section Tile port budgets). If you change the top's clock tree or the tile, run ``make
 tile-budgets`` and the flat timing again.
 
-On r43's frozen top, ``make tile-budgets`` fails: the present budgets are
-not kept. In ``func`` the minimum side misses on ``dc_addr`` (-0.488 ns)
-and ``dc_valid`` (-0.474 ns), and the maximum side on ``dc_ready``
-(-0.366 ns), ``scan_in`` (-0.252 ns) and ``stat_rdata`` (-1.734 ns); in
-``shift`` the minimum side misses on ``dc_addr`` (-0.499 ns), ``dc_valid``
-(-0.484 ns) and ``pkt_ready`` (-0.231 ns). Every other port group keeps
-its budget. The figures of each group are in ``runs/r43_repair_and_balance.rst``.
+On r44's frozen top, ``make tile-budgets`` fails: the present budgets are
+not kept. In ``func`` the minimum side misses on ``dc_addr`` (-0.484 ns)
+and ``dc_valid`` (-0.469 ns), and the maximum side on ``dc_ready``
+(-0.360 ns), ``scan_in`` (-0.261 ns) and ``stat_rdata`` (-1.732 ns); in
+``shift`` the minimum side misses on ``dc_addr`` (-0.494 ns), ``dc_valid``
+(-0.479 ns) and ``pkt_ready`` (-0.249 ns). Every other port group keeps
+its budget. The figures of each group are in ``runs/r44_port_skew.rst``.
 Flat timing across both levels passes on the same pins.
 
 Scan
@@ -548,34 +548,33 @@ Open misses
 .. note::
 
    The tile passes sign-off on the present RTL in r42. The frozen top,
-   laid out again on the present RTL in r42 and r43, passes every
-   sign-off check in r43 but one clocks item (below). The late change's
+   laid out again on the present RTL in r42 to r44, passes sign-off in
+   r44 (SIGNOFF PASS, ``runs/r44_port_skew.rst``). The late change's
    top passed sign-off in r41 on the RTL before the four fault fixes
    (*Design Review*, F1 to F4) and has no layout on the present RTL. The
    entries below are what stays open for the unit as a whole.
 
-* The frozen top (r43) misses one sign-off item: the clk port register
-  ``u_regs/east_packets_q[7]`` sits 0.513 ns before the mean of the clk
-  port registers at ss, against 0.5 ns (0.271 ns at tt, 0.173 ns at ff).
-  The flow's own timing puts it 0.242 ns before the mean; the difference
-  is not yet explained (``runs/r43_repair_and_balance.rst``).
 * The tile budgets (*RSU Periphery Specification*, section Tile port
-  budgets), measured on r43's frozen top by ``make tile-budgets``, are not
-  kept. In func the top drives ``dc_addr`` and ``dc_valid`` 0.488 and
-  0.474 ns earlier than the tile's minimum, captures ``dc_ready`` 0.366 ns
-  and ``stat_rdata`` 1.734 ns earlier than the tile's output budget, and
-  leaves ``scan_in`` 0.252 ns less than its maximum; in shift ``dc_addr``,
-  ``dc_valid`` and ``pkt_ready`` miss their minimums by 0.499, 0.484 and
-  0.231 ns. Flat timing across both levels, with both layouts'
+  budgets), measured on r44's frozen top by ``make tile-budgets``, are not
+  kept. In func the top drives ``dc_addr`` and ``dc_valid`` 0.484 and
+  0.469 ns earlier than the tile's minimum, captures ``dc_ready`` 0.360 ns
+  and ``stat_rdata`` 1.732 ns earlier than the tile's output budget, and
+  leaves ``scan_in`` 0.261 ns less than its maximum; in shift ``dc_addr``,
+  ``dc_valid`` and ``pkt_ready`` miss their minimums by 0.494, 0.479 and
+  0.249 ns. Flat timing across both levels, with both layouts'
   parasitics, passes on these pins in both modes at every corner (hold
-  into the tiles +0.023 ns at ff from ``dc_valid[181]``). The tile did not
+  into the tiles +0.023 ns at ff in func and +0.022 ns in shift, from
+  ``dc_valid[181]``). The tile did not
   route with minimums of -1.0, -0.5 or -0.25 ns on every input
   (`Tile budgets`_).
 * The late change's top has no layout on the present RTL. Its r43 build
-  (tree-stage chain trim, no balance on the global routes) reached one
-  detailed-routing violation near the 50th pass when the session ended;
-  its first global routes overflow by about 1,000 gcells along the SRAMs'
-  south edges and at the last SRAM's south-east corner.
+  (tree-stage chain trim, no balance on the global routes) reached a clean
+  detailed route after about 50 passes and was stopped in its first
+  antenna round; restarted from the kept database
+  (``flow/route_resume.tcl``), that round's detailed routing was at 6
+  violations after 45 passes when these notes were written. Its first
+  global routes overflow by about 1,000 gcells along the SRAMs' south
+  edges and at the last SRAM's south-east corner.
 * On the RTL before the four fault fixes, the late change's top passed
   sign-off in run r41 (SIGNOFF PASS at commit 68cf038,
   ``runs/r39_eco_wires.rst``), and its own checks passed there. Its margins: setup +0.047 ns at ss, hold +0.031 ns, the clk port
@@ -591,19 +590,20 @@ Open misses
   byte for byte and signed both off, and at commit a5289ed the frozen
   top's rebuilt repair stage again gave r35f's final database byte for
   byte, with SIGNOFF PASS.
-* Margins on r43's frozen top: hold +0.042 ns at ff on the top and
-  +0.023 ns into the tiles in flat timing; the static drop 1.947% on VSS
-  against 2% (1.955% with the tile's, against 3%).
-* Four east data registers of the ring merge (``east_data_q[17]``,
-  ``[19]``, ``[21]``, ``[22]``) are clocked through a clock delay cell
-  each, and three registers (``u_clock_ctrl/bc_q[7]`` and two merge FIFO
-  entries) were moved one level up the tree, to keep port registers near
-  the mean (``runs/r43_repair_and_balance.rst``).
+* Margins on r44's frozen top: hold +0.030 ns at ff on the top and
+  +0.022 ns into the tiles in flat timing (shift); the static drop 1.947%
+  on VSS against 2% (1.955% with the tile's, against 3%).
+* 31 port registers are clocked through a clock delay cell each (24 west
+  data registers, ``west_valid_q`` and ``credit_out_q`` of the elastic
+  buffer, four east data registers of the ring merge,
+  ``u_checker/rail_q[1]`` and ``u_regs/east_packets_q[7]``), and two
+  merge FIFO entries were moved one level up the tree, to keep port
+  registers near the mean (``runs/r44_port_skew.rst``).
 
 Setup and hold at every corner, electrical limits, equivalence, gate-level
 simulation, the static drop (1.857% VDD, 1.947% VSS at the top), flat
-timing across both levels, the tiles' port registers against the top's
-mean arrival and the clock-pin slew (130 ps at tt) pass on r43's frozen
-top; the port skew misses at ss as above. ``make handoff-rsu_top`` built
-the frozen top's hand-off views from r43's database for the budget check;
-the tile's were built from r42's (see `Hand-off views`_).
+timing across both levels, the port registers of every port group against
+the top's mean arrival (within 0.328 ns at ss) and the clock-pin slew
+(129 ps at tt) pass on r44's frozen top. ``make -j4 handoff-rsu_top``
+built the frozen top's hand-off views from r44's database with the flow of
+commit 38bd956; the tile's were built from r42's (see `Hand-off views`_).

@@ -1115,7 +1115,7 @@ RTL freeze
 The RTL was frozen at commit 36c9897. Four faults found after the freeze
 (F1 to F4 in *Design Review*) changed it in commits 673b97f and 6bb3949,
 the last commits that changed ``rtl/``, and all three levels are laid out
-again from them (run records r42 and r43). The first full pass of both levels through routing (run records
+again from them (run records r42, r43 and r44). The first full pass of both levels through routing (run records
 r07 and r08) called for no RTL change, and no review row or test is open
 against the RTL. Coverage has joined the checks run on each landing. From
 now on an RTL change needs a reason from a report, a review or a failing

@@ -794,3 +794,27 @@ beside this file give the cause and the fix.
      - \-
      - \-
      - r43_repair_and_balance
+   * - r44a
+     - top
+     - repair stage from the fix session, which measures port registers as
+       sign-off does; SIGNOFF PASS, but delay cells chosen on stale
+       arrivals left a west data register 0.427 ns after the mean
+     - +0.300
+     - 0
+     - +0.030
+     - \-
+     - 0
+     - 178,327
+     - r44_port_skew
+   * - r44
+     - top
+     - repair stage from the fix session, arrivals read after a timing
+       update; SIGNOFF PASS (31 checks), port skew 0.328 ns at ss; own
+       checks pass but ``tile-budgets``
+     - +0.300
+     - 0
+     - +0.030
+     - \-
+     - 0
+     - 178,067
+     - r44_port_skew

@@ -23,18 +23,18 @@ rsu_top,bench_hits_lost,0
 rsu_top,bench_upstream_permille,236
 rsu_top,bench_window_end_ns,63025
 rsu_top,bench_window_start_ns,13025
-rsu_top,cell_area_um2,177777
+rsu_top,cell_area_um2,178067
 rsu_top,core_area_um2,4.05312e+06
 rsu_top,die_area_um2,4.12651e+06
 rsu_top,excepted_endpoints,0
 rsu_top,exceptions,2
-rsu_top,hold_slack_ns,0.041679
+rsu_top,hold_slack_ns,0.030276
 rsu_top,period_ns,12.5
-rsu_top,power_mw,131.884
-rsu_top,setup_slack_ns,0.255039
+rsu_top,power_mw,132.048
+rsu_top,setup_slack_ns,0.300052
 rsu_top,synth_cells,7249
 rsu_top,timed_endpoints,15948
-rsu_top,wire_length_um,1.88393e+06
+rsu_top,wire_length_um,1.8849e+06
 rsu_top_eco,bench_backlog_tile_min_permille,111
 rsu_top_eco,bench_backlog_upstream_permille,547
 rsu_top_eco,bench_cycles,8074

@@ -21,12 +21,11 @@ packet and elastic buffers, ring merge, checker, AXI4-Lite register block).
 
 The tile's figures come from run r42, which built it from scratch on the
 present RTL and port budgets (commit 59be88f) and signed it off with SIGNOFF
-PASS (`runs/r42_rebuild.rst`). The frozen top's figures come from run r43
-(layout at commit 1736074, `runs/r43_repair_and_balance.rst`), on the
-present RTL: every sign-off check passes there but one clocks item, which
-misses by 13 ps and is listed in `signoff/pending`. The late change's top
-has no layout on the present RTL: its r43 build was in detailed routing
-when the session ended, and its last sign-off (r41, SIGNOFF PASS at commit
+PASS (`runs/r42_rebuild.rst`). The frozen top's figures come from run r44
+(layout at commit 38bd956, `runs/r44_port_skew.rst`), on the present RTL,
+signed off with SIGNOFF PASS. The late change's top
+has no layout on the present RTL: its r43 build has not finished its
+route stage (see Status), and its last sign-off (r41, SIGNOFF PASS at commit
 68cf038, `runs/r39_eco_wires.rst`) was on the RTL before commits 673b97f
 and 6bb3949, which mend four faults. SRAM timing and power rest on the
 kit's typical-only view, so every figure that involves an SRAM is an
@@ -34,32 +33,33 @@ estimate.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.420 ns; top +0.255 ns | r42, r43 |
-| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.033 ns; top +0.284 ns at ss, +0.120 ns at tt, +0.042 ns at ff | r42, r43 |
-| Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner (own check): setup +0.255 ns at ss; into the tiles +1.228 ns setup at ss and +0.023 ns hold at ff | r43 |
-| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.190 ns; top **0.513 ns at ss (miss, pending)**, 0.271 ns at tt, 0.173 ns at ff | r42, r43 |
-| Port registers across the levels (own check) | within 0.5 ns at every corner | passes at every corner in both modes | r43 |
-| Clock-pin slew at tt | at most 150 ps | tile 107 ps; top 130 ps | r42, r43 |
-| Slew at ss and tt, capacitance | at most 0.75 ns | both levels pass; top worst 0.698 ns at ss (an SRAM address pin) | r42, r43 |
-| Scan shift | 50 ns; every chain in order | top +20.05 ns setup in shift at ss; chains of both levels shift in order on the final netlists: 4 of up to 948 registers in the tile, the top's own 4 of up to 533 (its 20 scan ports include the tiles' 16) | r43 |
-| Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille); the gate-level runs of both final netlists pass | bench workload, r43 |
+| Core clock, setup at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, slack >= 0 | tile +0.420 ns; top +0.300 ns | r42, r44 |
+| Hold at every corner, 0.05 ns uncertainty | slack >= 0 | tile +0.033 ns; top +0.262 ns at ss, +0.104 ns at tt, +0.030 ns at ff | r42, r44 |
+| Flat timing across both levels, extracted | slack >= 0 | passes in both modes at every corner (own check): setup +0.300 ns at ss; hold into the tiles +0.023 ns at ff (func), +0.022 ns (shift) | r44 |
+| Registers on ports near the mean clock arrival (sign-off) | within 0.3 ns (tile), 0.5 ns (top, with macros) | tile 0.190 ns; top 0.328 ns at ss, 0.204 ns at tt, 0.135 ns at ff | r42, r44 |
+| Port registers across the levels (own check) | within 0.5 ns at every corner | passes at every corner in both modes, scan and status ports included | r44 |
+| Clock-pin slew at tt | at most 150 ps | tile 107 ps; top 129 ps | r42, r44 |
+| Slew at ss and tt, capacitance | at most 0.75 ns | both levels pass; top worst 0.698 ns at ss (an SRAM address pin) | r42, r44 |
+| Scan shift | 50 ns; every chain in order | top +20.04 ns setup in shift at ss; chains of both levels shift in order on the final netlists: 4 of up to 948 registers in the tile, the top's own 4 of up to 533 (its 20 scan ports include the tiles' 16) | r44 |
+| Downstream throughput, all tiles loaded, upstream at half rate | 1,000 words per 1,000 cycles | 1,000 (east_util_permille); the gate-level runs of both final netlists pass | bench workload, r44 |
 | Hits lost | 0 | 0 | bench workload |
 | West-to-east pass-through without contention | at most 3 cycles | 3 edges for 2- and 16-word packets | bench link |
-| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.857% VDD, 1.947% VSS; sum 1.865% VDD, 1.955% VSS (own check) | r42, r43 |
+| Static IR drop, per rail | 1% tile + 2% top, 3% in all | tile 0.008%; top 1.857% VDD, 1.947% VSS; sum 1.865% VDD, 1.955% VSS (own check) | r42, r44 |
 | Outline | strip about 4:1, tiles at 50%, channels <= 40 um | 3,900 x 1,058.08 um; tile 50% at floorplan; channels 30.36 um | r42 |
-| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r42, r43 |
-| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 78,214 placed (tile 15,253, top 17,202); 47,483 logic cells at both levels | r42, r43 |
+| Signal layers | tile met1-met4, top met1-met5 | both pass the routing check | r42, r44 |
+| Size | about 67,000 cells placed (14,000 a tile, 11,000 top) | 78,242 placed (tile 15,253, top 17,230); 47,483 logic cells at both levels | r42, r44 |
 | Column FIFO depth | 1 to 3 | 2 | r01 |
-| Scan chains | at most about 1,000 registers | tile 948, top 533 | r42, r43 |
-| DRC, LVS, antennas | clean | clean at both levels | r42, r43 |
-| Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r42, r43 |
-| Power (workload) | reported | tile 16.33 mW; top 131.88 mW with the four tiles | r42, r43 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; frozen top: 29 checks pass, clocks fails on one port register (listed, so SIGNOFF OPEN); late change's top not laid out on the present RTL | r42, r43 |
+| Scan chains | at most about 1,000 registers | tile 948, top 533 | r42, r44 |
+| DRC, LVS, antennas | clean | clean at both levels | r42, r44 |
+| Equivalence and gate-level simulation | final netlist equals the synthesised one | both pass | r42, r44 |
+| Power (workload) | reported | tile 16.33 mW; top 132.05 mW with the four tiles | r42, r44 |
+| Tile port budgets kept by the top (own check `make tile-budgets`) | the top within the budgets that the tile is signed off with | **miss**: func `dc_addr`, `dc_valid` minimums -0.484, -0.469 ns, `dc_ready`, `scan_in`, `stat_rdata` maximums -0.360, -0.261, -1.732 ns; shift `dc_addr`, `dc_valid`, `pkt_ready` minimums -0.494, -0.479, -0.249 ns | r44 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; frozen top SIGNOFF PASS (31 checks); late change's top not signed off on the present RTL | r42, r44 |
 
 The size is above the estimates at both levels. The tile places 15,253
 cells (r42) against about 14,000, because scan, the clock tree and the
 resizer's buffers add some 5,100 cells to its 10,163 logic cells. The top
-places 17,202 cells (r43) against about 11,000, because its logic is
+places 17,230 cells (r44) against about 11,000, because its logic is
 spread along a 3.9 mm strip. Of r19's 16,726 cells (taps aside), 6,842 are logic,
 6,905 are data buffers on the wires between the SRAM row, the channel and
 the south strip, 1,239 are clock buffers and gates, and 1,701 are antenna
@@ -67,33 +67,35 @@ diodes.
 
 ## Status
 
-Figures and states below are those of commit 1736074's flow and the
-layouts it built in run r43; this README is from the commit that records
-r43.
+Figures and states below are those of commit 38bd956's flow and the
+frozen top it built in run r44, and of the tile of run r42; this README is
+from the commit that records r44.
 
-The RTL changed after the last sign-off of the tops. Commits 673b97f and
-6bb3949 mend four faults: the packer folded a hit into a map bit that was
-already set when a later readout had the same 8-bit bc, the register slave
-lost a tile write whose handshake had completed when a register reset
-followed, it performed a write that was never taken when the master
+The RTL changed after the earlier sign-offs of the tops. Commits 673b97f
+and 6bb3949 mend four faults: the packer folded a hit into a map bit that
+was already set when a later readout had the same 8-bit bc, the register
+slave lost a tile write whose handshake had completed when a register
+reset followed, it performed a write that was never taken when the master
 withdrew its valids as the reset began, and one stuck net inside the
 two-rail checker could turn checking off unseen. The same change set the
 tile's port budgets from the top's figures (minimums included), added the
 own check `make tile-budgets`, and completed the content stamps.
 
 The tile is signed off on the present RTL and budgets with SIGNOFF PASS in
-r42 (29 checks; setup +0.420 ns, hold +0.033 ns). The frozen top was laid
-out again on the present RTL (r42 to GDS, r43 a new repair stage). In
-r43's full sign-off 29 checks pass, electrical is clean at every corner,
-and clocks fails on one item: `u_regs/east_packets_q[7]` sits 0.513 ns
-before the mean of the clk port registers at ss, against 0.5 ns. That
-item is listed in `signoff/pending`, so the frozen top's verdict is
-SIGNOFF OPEN, not SIGNOFF PASS. The late change's top has no layout on the
-present RTL: r42's route stage stopped on a runaway clock balance over
-congested global routes, and r43's, with the balance mended, was still in
-detailed routing (one violation left) when the session ended
-(`runs/r43_repair_and_balance.rst`). The bench on RTL passes at both
-levels and for the late change.
+r42 (29 checks; setup +0.420 ns, hold +0.033 ns). The frozen top is laid
+out again on the present RTL (r42 to GDS, r43 and r44 new repair stages)
+and signed off with SIGNOFF PASS in r44 (31 checks; setup +0.300 ns, hold
++0.030 ns at ff, port registers within 0.328 ns of the mean at ss). r44's
+repair stage measures the port registers as sign-off does, the midpoint of
+the early and late arrival against the mean of all of the top's flip-flops,
+where r43's had judged them by their late arrival and missed one register
+by 13 ps (`runs/r44_port_skew.rst`). The late change's top has no layout
+on the present RTL: its r43 route stage reached a clean detailed route
+(0 violations) and was stopped in its first antenna round by the end of
+that session; restarted from the kept database by
+`flow/route_resume.tcl`, that round's detailed routing was at 6
+violations after 45 passes when this README was written. The bench on RTL
+passes at both levels and for the late change.
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
@@ -102,37 +104,35 @@ Closed:
 - bench on RTL at both levels, with directed tests of the four faults above
 - the tile routed to GDS and signed off on the present RTL: SIGNOFF PASS
   (r42)
-- the frozen top on the present RTL: every sign-off check but one clocks
-  item passes (r43); own checks pass there (scan shift, flat timing in
-  both modes at every corner, port registers across the levels, summed
-  drop), except `make tile-budgets`
+- the frozen top routed to GDS and signed off on the present RTL: SIGNOFF
+  PASS (r44); own checks pass there (scan shift, flat timing in both modes
+  at every corner, port registers across the levels for every port group,
+  summed drop), except `make tile-budgets`
 - the flow's content stamps: synthesis hashes only the part of the design
   JSON that it reads and the RTL's content, the late change's stages the
   frozen top's settings file, and the repair stage the shift SDC
 
 Open:
-- the frozen top's clocks item (port skew 0.513 ns against 0.5 ns at ss,
-  `signoff/pending`): the flow's own timing puts the register 0.242 ns
-  before the mean, and why sign-off's arrival is 0.27 ns earlier is not
-  yet found
-- the tile's port budgets: `make tile-budgets` fails on r43's frozen top.
-  The top drives `dc_addr` and `dc_valid` up to 0.488 ns earlier than the
-  tile's minimum, captures `dc_ready` 0.366 ns and `stat_rdata` 1.734 ns
-  earlier than the tile's output budget, and gives `scan_in` in func 0.252
+- the tile's port budgets: `make tile-budgets` fails on r44's frozen top.
+  The top drives `dc_addr` and `dc_valid` up to 0.484 ns earlier than the
+  tile's minimum, captures `dc_ready` 0.360 ns and `stat_rdata` 1.732 ns
+  earlier than the tile's output budget, and gives `scan_in` in func 0.261
   ns less than its maximum; in shift `dc_*` and `pkt_ready` miss their
-  minimums. Flat timing across both levels passes on the same pins. Tile
-  builds with wider minimums (-1.0, -0.5, -0.25 ns on every input) did not
-  route (`runs/r42_rebuild.rst`)
-- the late change's top on the present RTL: layout, sign-off and own
-  checks (r43 stopped in detailed routing by the end of the session); its
-  first global routes overflow (1,001 gcells, 809 on met5) along the SRAMs'
-  south edges and at the south-east corner of the last SRAM
-- the hand-off views of the tops and Release 1.0 wait for the tops'
-  sign-off (`build/handoff/rsu_top/` holds r43's views, built for the
-  budget check)
-- margins on r43's frozen top: hold +0.042 ns at ff on the top and +0.023
-  ns into the tiles in flat timing; a repair stage that splits slow nets by
-  rules read off the layout and whose wires sessions judge ss alone
+  minimums (up to -0.494 ns). Flat timing across both levels passes on the
+  same pins. Tile builds with wider minimums (-1.0, -0.5, -0.25 ns on every
+  input) did not route (`runs/r42_rebuild.rst`)
+- the late change's top on the present RTL: route stage, repair stage,
+  sign-off and own checks; its first global routes overflow (1,001
+  gcells, 809 on met5) along the SRAMs' south edges and at the south-east
+  corner of the last SRAM, and its detailed routing takes hours
+  (`runs/r43_repair_and_balance.rst`)
+- Release 1.0 and the hand-off views of the late change's top wait for its
+  sign-off; a clean `make signoff` has not run since the fault fixes
+- margins on r44's frozen top: hold +0.030 ns at ff on the top and +0.022
+  ns into the tiles in flat timing (shift), the static drop 1.947% on VSS
+  against 2%; 31 port registers are clocked through a clock delay cell
+  each; a repair stage that splits slow nets by rules read off the layout
+  and whose wires sessions judge ss alone
 
 The sign-off tool is `signoff` (installed on the build machine), and only its
 verdict SIGNOFF PASS counts as signed off.
@@ -142,11 +142,11 @@ verdict SIGNOFF PASS counts as signed off.
 Release 1.0 has not been made. It needs `make signoff` from a clean
 checkout to give SIGNOFF PASS for the tile, the frozen top and the late
 change's top on the present RTL, and `signoff run --release` on each. Of
-these, the tile's sign-off passed on r42; the frozen top's is open on one
-clocks item (r43), and the late change's top has no layout on the present
-RTL (see Status). The earlier releases of the tops' configurations
-(`--release` on r35f at commit 6a3b6db and on r41 at commit 15a47ba) were
-on the RTL before commit 673b97f.
+these, the tile's sign-off passed on r42 and the frozen top's on r44; the
+late change's top has no layout on the present RTL (see Status). The
+earlier releases of the tops' configurations (`--release` on r35f at
+commit 6a3b6db and on r41 at commit 15a47ba) were on the RTL before commit
+673b97f.
 
 ## Building and testing
 
@@ -165,6 +165,7 @@ simulation, and ends with a line `N passed, N failed`.
 | `make views` | the tile's LEF and Liberty for the top |
 | `make handoff` | hand-off views of the tile, the top and the ECO top in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC, tile port budgets) |
 | `make eco` | the late change's top: patches a copy of the sources with `eco/`, synthesizes it and lays it out anew from the frozen floorplan with the top's own stages (`build/rsu_top_eco/`) |
+| `flow/route_resume.tcl` | by hand, outside the build and CI: restarts a route stage from the database kept after its detailed routing (`5_route_detailed.odb`) and runs the rest of `flow/route.tcl`; used on the late change's r43 route stage, stopped in its first antenna round |
 | `make eco-edit` | the late change as an edit of the frozen top's routed database (`build/rsu_top_eco/6_eco.odb`); its detailed routing does not converge. Outside CI and `make signoff`; last run at commit cde84f2 (`runs/r35_top_signoff.rst`) |
 | `make signoff` | from a clean checkout: the tile, then the frozen top and the late change's top side by side, to GDS; then the sign-off command on all three and the own checks on both tops. The layout stages use fixed thread counts (6, and 8 for the late change's repair stage), so that they repeat exactly; NUM_THREADS sets extraction, timing and sign-off |
 | `make checks`, `make checks-eco` | own checks on the top or on the late change's top: scan shift, flat timing, port-register skew, IR sum, the top's delays at the tile pins against the tile's budgets (`make tile-budgets`); for the late change's top also its macros against the frozen top's places (`make macro-places`) |
