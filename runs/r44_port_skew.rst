@@ -161,3 +161,13 @@ r43, with margins within 0.02 ns of r43's (maximum / minimum, ns):
      - +26.285 / -0.249
 
 Every other port group keeps its budget.
+
+Release bars
+------------
+
+At commit 02c70e5, ``signoff run -j 8 --release signoff/rsu_top.toml`` on
+r44's frozen top gave SIGNOFF PASS (32 checks, the record within 2% of
+``runs/signoff.csv``), and ``signoff run -j 8 --release
+signoff/rsu_tile.toml`` on r42's tile SIGNOFF PASS (29 checks). Release
+1.0 also needs the late change's top, which has no layout on the present
+RTL.

@@ -142,8 +142,10 @@ verdict SIGNOFF PASS counts as signed off.
 Release 1.0 has not been made. It needs `make signoff` from a clean
 checkout to give SIGNOFF PASS for the tile, the frozen top and the late
 change's top on the present RTL, and `signoff run --release` on each. Of
-these, the tile's sign-off passed on r42 and the frozen top's on r44; the
-late change's top has no layout on the present RTL (see Status). The
+these, the tile's sign-off passed on r42 and the frozen top's on r44, and
+`signoff run --release` passes on both at commit 02c70e5 (tile 29 checks,
+frozen top 32 with the record); the late change's top has no layout on
+the present RTL (see Status). The
 earlier releases of the tops' configurations (`--release` on r35f at
 commit 6a3b6db and on r41 at commit 15a47ba) were on the RTL before commit
 673b97f.
