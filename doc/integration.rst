@@ -10,18 +10,18 @@ tiles and five SRAMs and carries the packets of the units to its west on to
 the east. The design is specified in *RSU Periphery Specification* and its
 ports in *Ports and Registers*.
 
-The figures below come from run r11, the last ``make signoff`` from a clean
-checkout, or from the hand-off views built from r11's databases, unless a
-later run is named. The tile passed sign-off again in r16a with the same
-layout. The top is signed off in r35f (SIGNOFF PASS at commit e3ea773,
-record in ``runs/r35_top_signoff.rst``); its layout is what the flow of
-that commit builds, with some stages run by hand with their recipes'
-commands, and the clean ``make signoff`` of commit cde84f2 rebuilt it
-byte for byte and signed it off again. The late change's top has
-records of its own (``runs/r37_eco_signoff.rst``, ``runs/r38_eco_straps.rst``
-and ``runs/r39_eco_wires.rst``, which holds r40 and r41, signed off). What stays
-open is listed at the end. Every figure that involves an SRAM rests on the
-SRAM's typical-only model and is an estimate (see `SRAM model`_).
+Each figure below names its run; a figure that names none comes from run
+r11 or from the hand-off views built from r11's databases. On the present RTL the tile is signed off in r42
+(``runs/r42_rebuild.rst``) and the frozen top in r44 (SIGNOFF PASS at
+commit 02c70e5, ``runs/r44_port_skew.rst``); the frozen top's repair stage
+was run by hand from its fix session with the recipe's commands, and
+``signoff run --release`` passes on both. On the RTL before the four fault
+fixes the top was signed off in r35f (commit e3ea773,
+``runs/r35_top_signoff.rst``), which the clean ``make signoff`` of commit
+cde84f2 rebuilt byte for byte, and the late change's top in r41
+(``runs/r39_eco_wires.rst``). What stays open is listed at the end. Every
+figure that involves an SRAM rests on the SRAM's typical-only model and is
+an estimate (see `SRAM model`_).
 
 Outline and abutment
 ====================
