@@ -14,7 +14,9 @@ Each figure below names its run; a figure that names none comes from run
 r11 or from the hand-off views built from r11's databases. On the present RTL the tile is signed off in r42
 (``runs/r42_rebuild.rst``) and the frozen top in r44 (SIGNOFF PASS at
 commit 02c70e5, ``runs/r44_port_skew.rst``); the frozen top's repair stage
-was run by hand from its fix session with the recipe's commands, and
+was run by hand from its fix session with the recipe's commands, a
+rebuild of the whole stage by ``make`` gave the same databases byte for
+byte, and
 ``signoff run --release`` passes on both. On the RTL before the four fault
 fixes the top was signed off in r35f (commit e3ea773,
 ``runs/r35_top_signoff.rst``), which the clean ``make signoff`` of commit
@@ -571,8 +573,8 @@ Open misses
   (tree-stage chain trim, no balance on the global routes) reached a clean
   detailed route after about 50 passes and was stopped in its first
   antenna round; restarted from the kept database
-  (``flow/route_resume.tcl``), that round's detailed routing was at 6
-  violations after 45 passes when these notes were written. Its first
+  (``flow/route_resume.tcl``), that round's detailed routing was at 1
+  violation after about 60 passes when these notes were written. Its first
   global routes overflow by about 1,000 gcells along the SRAMs' south
   edges and at the last SRAM's south-east corner.
 * On the RTL before the four fault fixes, the late change's top passed

@@ -171,3 +171,27 @@ r44's frozen top gave SIGNOFF PASS (32 checks, the record within 2% of
 signoff/rsu_tile.toml`` on r42's tile SIGNOFF PASS (29 checks). Release
 1.0 also needs the late change's top, which has no layout on the present
 RTL.
+
+Rebuild of the repair stage
+---------------------------
+
+To show that the stage run by hand from its fix session is what the
+committed flow builds, the whole repair stage ran again with ``make`` in a
+separate checkout of commit 571b680, from a copy of r42's routed database
+and its parasitics, 6 threads, 04:43 to 06:28 (104 min). Every session's
+database (``6_repair_setup`` to ``6_repair``) equals r44's byte for byte
+(``cmp``), the final repair database included.
+
+Late change's top
+-----------------
+
+r43's route stage of the late change's top had reached a clean detailed
+route and was stopped in its first antenna round. ``flow/route_resume.tcl``
+(commit 58746aa) restarted it from the kept database at 01:14, 6 threads:
+the antenna repair found the same 93 net violations as the stopped run
+and put in 212 diodes, and the round's detailed routing went from 355
+violations to 1 over about 60 passes by 06:48, when this record was
+written. The restart writes no database before the stage's end, so a
+stopped session loses that round; commit 2885032 keeps each round's
+database for a later restart. No repair stage, sign-off or own check ran
+on the late change's top in r44.

@@ -89,12 +89,14 @@ and signed off with SIGNOFF PASS in r44 (31 checks; setup +0.300 ns, hold
 repair stage measures the port registers as sign-off does, the midpoint of
 the early and late arrival against the mean of all of the top's flip-flops,
 where r43's had judged them by their late arrival and missed one register
-by 13 ps (`runs/r44_port_skew.rst`). The late change's top has no layout
+by 13 ps (`runs/r44_port_skew.rst`). The whole repair stage, run again
+by `make` in a separate checkout of commit 571b680, gave r44's databases
+byte for byte. The late change's top has no layout
 on the present RTL: its r43 route stage reached a clean detailed route
 (0 violations) and was stopped in its first antenna round by the end of
 that session; restarted from the kept database by
-`flow/route_resume.tcl`, that round's detailed routing was at 6
-violations after 45 passes when this README was written. The bench on RTL
+`flow/route_resume.tcl`, that round's detailed routing was at 1
+violation after about 60 passes when this README was written. The bench on RTL
 passes at both levels and for the late change.
 
 Closed:
